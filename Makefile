@@ -99,7 +99,7 @@ ENGINE_ENV    = ENGINE_BUILD=$(ENGINE_BUILD) ENGINE_SDC=$(ENGINE_SDC) PART_VIEWS
                 PLATFORM_DIR=$(PLATFORM_DIR)
 
 .PHONY: synth-engine floorplan-engine pdn-engine scan-engine place-engine report-engine \
-        image-engine congestion-engine
+        image-engine image-engine-final congestion-engine
 
 synth-engine:     $(ENGINE_BUILD)/1_synth.v
 floorplan-engine: $(ENGINE_BUILD)/2_floorplan.odb
@@ -107,6 +107,7 @@ pdn-engine:       $(ENGINE_BUILD)/3_pdn.odb
 scan-engine:      $(ENGINE_BUILD)/4_scan.odb
 place-engine:     $(ENGINE_BUILD)/5_place.odb
 image-engine:     $(ENGINE_BUILD)/bfs_engine_place.png
+image-engine-final: $(ENGINE_BUILD)/bfs_engine_final.png
 
 $(ENGINE_LOGS):
 	mkdir -p $@
@@ -137,6 +138,10 @@ report-engine: $(ENGINE_BUILD)/5_place.odb
 
 $(ENGINE_BUILD)/bfs_engine_place.png : $(ENGINE_BUILD)/5_place.odb $(ENGINE_BUILD)/stamps/bfs_engine_place_png.sha
 	$(ENGINE_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) $(ENGINE_FLOW)/image.tcl 2>&1 | tee $(ENGINE_LOGS)/5_image.log
+
+# The routed and filled top, drawn in the same way
+$(ENGINE_BUILD)/bfs_engine_final.png : $(ENGINE_BUILD)/final.odb $(ENGINE_BUILD)/stamps/bfs_engine_place_png.sha
+	$(ENGINE_ENV) IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) $(ENGINE_FLOW)/image.tcl 2>&1 | tee $(ENGINE_LOGS)/9_image.log
 
 congestion-engine: $(ENGINE_BUILD)/5_place.odb
 	$(ENGINE_ENV) $(OPENROAD) $(ENGINE_FLOW)/congestion.tcl 2>&1 | tee $(ENGINE_LOGS)/5_congestion.log

@@ -109,6 +109,15 @@ check-flat-timing:
 	done; \
 	exit $$status
 
+# PORT BUDGETS
+# Time outside the partition on the worst setup path through each group of its ports, at SS across
+# both levels. The partition's budgets were revised once from this table.
+.PHONY: report-budgets
+report-budgets:
+	@$(final_netlists)
+	$(FLAT_ENV) CORNER=SS $(STA) scripts/port_budgets.tcl > $(CHECKS_BUILD)/final/budgets.log 2>&1; \
+	result=$$?; grep -E '^(PASS|FAIL|group|[a-z][a-z]_ )' $(CHECKS_BUILD)/final/budgets.log; exit $$result
+
 # FLOORPLAN TARGETS
 check-floorplan-targets:
 	@$(call require,$(PART_LATEST) $(ENGINE_LATEST),the check needs a database of each level)

@@ -35,15 +35,28 @@ foreach copy $copies {
 }
 
 # A few port nets that write_verilog splits by assign statements stay partly annotated, so only a
-# larger count shows a SPEF that belongs to another netlist.
+# larger count shows a SPEF that belongs to another netlist. The tree builder's dummy loads drive no
+# net and are left out of the count.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated} $annotation -> none partly]} {
   puts "FAIL unreadable annotation report: $annotation"
   exit 1
 }
-puts "$corner: [llength [get_cells -hierarchical *]] cells, $none drivers unannotated and $partly partly"
+set floating 0
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+    incr floating
+  }
+}
+set none [expr {$none - $floating}]
+puts "$corner: [llength [get_cells -hierarchical *]] cells, $none drivers unannotated and $partly partly, $floating dummy loads without a net"
 if {$none + $partly > 100} {
   puts "FAIL [expr {$none + $partly}] drivers lack parasitics"
   exit 1

@@ -71,6 +71,33 @@ output_ns = [0.0, 0.400]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = ["ef_vtx_id[15]", "ef_vtx_id[16]", "ef_vtx_id[36]", "ef_vtx_id[37]", "ef_vtx_id[57]", "ef_vtx_id[58]", "ef_vtx_id[78]", "ef_vtx_id[79]", "ef_vtx_id[99]", "ef_vtx_id[100]", "ef_vtx_id[120]", "ef_vtx_id[121]", "ef_vtx_id[141]", "ef_vtx_id[142]", "ef_vtx_id[162]", "ef_vtx_id[163]", "ef_cancel_id[15]", "ef_cancel_id[16]", "ef_cancel_id[36]", "ef_cancel_id[37]", "ef_cancel_id[57]", "ef_cancel_id[58]", "ef_cancel_id[78]", "ef_cancel_id[79]", "ef_cancel_id[99]", "ef_cancel_id[100]", "ef_cancel_id[120]", "ef_cancel_id[121]", "ef_cancel_id[141]", "ef_cancel_id[142]", "ef_cancel_id[162]", "ef_cancel_id[163]"]
+reason = "bits 15 and 16 of a lane's vertex and cancel IDs name the partition that owns the lane, which the spine adds as a constant"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite marks an active transfer by HTRANS[1] alone, and the slave treats sequential and non-sequential transfers alike"
+
+[[allow]]
+what = "unread_input"
+names = ["noc_req_i_vertex[0]", "noc_req_i_vertex[1]", "noc_req_i_vertex[2]", "noc_req_i_vertex[3]", "noc_req_i_vertex[4]", "noc_req_i_vertex[5]"]
+reason = "a remote lookup is answered with the whole 64-bit frontier word, so the bit offset inside the word is not needed"
+
+[[allow]]
+what = "unread_input"
+names = ["noc_req_i_vertex[17]", "noc_req_i_vertex[18]", "noc_req_i_vertex[19]", "noc_req_i_vertex[20]"]
+reason = "the engine field of another engine's lookup is not checked, as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["noc_rsp_i_tag[7]"]
+reason = "a response finds its slot by the lane and slot fields of its tag, and the level parity in bit 7 matters only to the engine that answers"
+
 # RESETS AND CROSSINGS
 [[crossing]]
 scheme = "reset"
@@ -79,20 +106,24 @@ modes = ["func"]
 reason = "both reset pins are asynchronous and pass a two-flop synchronizer in their own domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "frst_n"]
-modes = ["shift"]
-reason = "test_mode holds both synchronized resets inactive, so the pins reach only the synchronizers' first stages"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_cdc.request"]
 reason = "request of a register access, from fclk into the clk synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_cdc.acknowledge", "u_reg_cdc.armed"]
-reason = "acknowledge and the clk domain's alive flag, into the fclk synchronizers"
+from = ["u_reg_cdc.acknowledge", "part_rst_n"]
+reason = "acknowledge and the clk domain's alive flag into the fclk synchronizers. Synthesis merges the alive flag with the partitions' reset register, which has the same next state"
+
+[[crossing]]
+scheme = "static"
+from = ["u_part_sw.ef_vtx_id[6]", "u_part_sw.ef_vtx_id[21]", "u_part_nw.ef_vtx_id[6]", "u_part_nw.ef_vtx_id[21]",
+        "u_part_se.ef_vtx_id[6]", "u_part_se.ef_vtx_id[21]", "u_part_ne.ef_vtx_id[6]", "u_part_ne.ef_vtx_id[21]",
+        "u_part_sw.ef_cancel_id[6]", "u_part_sw.ef_cancel_id[21]", "u_part_nw.ef_cancel_id[6]", "u_part_nw.ef_cancel_id[21]",
+        "u_part_se.ef_cancel_id[6]", "u_part_se.ef_cancel_id[21]", "u_part_ne.ef_cancel_id[6]", "u_part_ne.ef_cancel_id[21]",
+        "u_part_sw.pw_vertex[6]", "u_part_sw.pw_vertex[21]", "u_part_nw.pw_vertex[6]", "u_part_nw.pw_vertex[21]",
+        "u_part_se.pw_vertex[6]", "u_part_se.pw_vertex[21]", "u_part_ne.pw_vertex[6]", "u_part_ne.pw_vertex[21]"]
+reason = "the bank bit of each lane's vertex offsets is a constant of the partition (lane 0 drives it low, lane 1 high), so its timing view gives the pin no arc"
 
 [[crossing]]
 scheme = "qualified"

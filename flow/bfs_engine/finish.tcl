@@ -1,12 +1,17 @@
 set build $::env(ENGINE_BUILD)
 source flow/bfs_engine/corners.tcl
-read_db $build/8_route.odb
+read_db $build/8_eco.odb
 set block [ord::get_db_block]
 file mkdir $build/reports
 
 # FILL
-# Plain fillers only: decaps placed after routing could meet the signal wires on M1.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers only, since decaps placed after routing could meet the signal wires on M1. Each
+# threshold has its own, so that a gap takes the implant of its neighbours.
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 global_connect
 check_placement
 

@@ -1,5 +1,6 @@
 set build $::env(ENGINE_BUILD)
-read_db $build/5_place.odb
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "place"}]
+read_db $build/[dict get {place 5_place final final} $stage].odb
 
 # The picture is drawn by the GUI, which a batch session starts and leaves again with gui::show.
 # Routing layers are hidden, since the supply straps cover the die. The flops of each unit are
@@ -24,4 +25,4 @@ proc draw_units {image} {
   }
   save_image -width 800 $image
 }
-gui::show "draw_units [file normalize $build/bfs_engine_place.png]" false
+gui::show "draw_units [file normalize $build/bfs_engine_$stage.png]" false
