@@ -11,8 +11,8 @@ Outline and pins
 ==========================  ==========================================================================
 item                        value
 ==========================  ==========================================================================
-engine die                  285.120 x 301.320 um
-partition die               117.504 x 144.720 um, placed as SW R0, NW MX, SE MY, NE R180
+engine die                  295.488 x 309.960 um
+partition die               122.688 x 149.040 um, placed as SW R0, NW MX, SE MY, NE R180
 north edge                  the eight lanes' fetcher ports (560 pins) within the spine's 50 um, on M5
                             and M7 in alternate slots, lane 0 at the west end, each lane in the order
                             vtx, nbr, cancel

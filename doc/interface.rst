@@ -149,7 +149,7 @@ Word reuse
 A beat whose 64-bit word (ID bits 20:6) equals that of the previous beat of the same list joins the
 previous beat's lookup slot, whether its response is still in flight or has returned but the slot has not
 retired yet. Otherwise the beat opens a new slot. The first beat of a list always opens a slot. A lane
-has ``LOOKUPS`` slots (12 in this design). When all are busy, ``ef_nbr_ready`` falls.
+has ``LOOKUPS`` slots (8 in this design). When all are busy, ``ef_nbr_ready`` falls.
 
 Slots retire in the order they were opened, one per cycle. A retiring slot of a list that has already
 found its parent is dead, and it retires without a test once its response has returned. A slot stays

@@ -56,8 +56,11 @@ round trip is fixed by the floorplan and not by the logic. The limit is eight cy
 kept in hand.
 
 Each lane has ``LOOKUPS`` slots. A lane that opens a slot every cycle needs eight slots to cover the
-round trip and the test. We plan 12, within the accepted range of 8 to 16, so that four more slots
-absorb bank contention and remote lookups before the lane stalls.
+round trip and the test. We planned 12, within the accepted range of 8 to 16, so that four more slots
+would absorb bank contention and remote lookups before the lane stalls. The first placement at 12 came
+to 26,812 cells against the estimate of 24,000, so LOOKUPS is 8 (runs r01 and r02). The workload still
+sustains eight tests a cycle, and the rate with parents uniform over the local banks falls from 5.59 to
+5.25 tests a cycle.
 
 Clocks and modes
 ----------------
@@ -103,16 +106,18 @@ macros of 42.0 um with 2 um halos need at least 134 um of height, so the outline
 rearranging the macros, never by crowding the columns.
 
 The first placement with LOOKUPS 8 (run r02) filled 49.4% of a 120.96 x 144.72 um core with 24,322 cells
-and 2,308 taps. For 53% the core shrinks to about 16,300 um2:
+and 2,308 taps. Run r03 shrank the core to 115.776 x 140.4 um for 53.2% as placed, but the clock tree,
+hold buffers and repairs then raised it to 56.8% on the routed layout (r07, r08). The target counts
+the final cells, as the cell estimate does, so the outline went back to the larger core at RTL freeze:
 
 =====================  ==========================================
 item                   value
 =====================  ==========================================
-die                    117.504 x 144.720 um
-core                   115.776 x 140.400 um, aspect 1:1.21
-utilization, placed    53.2% (run r03)
+die                    122.688 x 149.040 um (18,285 um2)
+core                   120.960 x 144.720 um, aspect 1:1.20
+utilization            49.4% placed, see RTL freeze for routed
 macro channel          28.0 um between the columns
-lane region            about 54 um between the inner column and
+lane region            about 59 um between the inner column and
                        the east edge
 =====================  ==========================================
 
@@ -126,12 +131,12 @@ Partition port budgets
 Every partition port is registered on both sides, so a budget covers the partition's own clock to
 output or input logic, the wire to the spine's register, and the spine's own side. We took the
 farthest copy's wire, about 0.75 ps/um once buffered at SS with derate, a spine clock to output of
-90 ps and a spine setup of 30 ps. The budgets below leave both sides at least 250 ps of the 970 ps
-that remain after 30 ps of uncertainty. The crossbar's leave the partition the larger share, because
+90 ps and a spine setup of 30 ps. The first budgets below left both sides at least 250 ps of the
+970 ps that remain after 30 ps of uncertainty. The crossbar's leave the partition the larger share, because
 its response inputs feed the lane's slot logic before the first register.
 
 =============================  =========  ================  ================  ================
-group                          wire, um   spine side, ps    partition, ps     budget, ps
+group                          wire, um   spine side, ps    partition, ps     first budget, ps
                                           (in / out)        (in / out)        (in / out)
 =============================  =========  ================  ================  ================
 crossbar ``lq_ lr_ bq_ br_``   80         150 / 90          125 / 185         450 / 450
@@ -140,13 +145,44 @@ crossbar ``lq_ lr_ bq_ br_``   80         150 / 90          125 / 185         45
 =============================  =========  ================  ================  ================
 
 The budget is the delay outside the partition, as the partition's constraints state it.
-Minimum delays are zero. The budgets are revised once from flat timing after routing.
+Minimum delays are zero.
+
+We revised the budgets once, from flat timing across both levels on the routed partition (r08) and the
+routed top before its ECO (r09), at SS in the functional mode (``make report-budgets``). For the worst
+setup path through each group of ports, the table gives the flat slack and the time that the path
+spends outside the partition, counted from the mean clock arrival at the partition's registers. The
+revised budget is that time plus half of the slack, rounded up to 10 ps, so that each side keeps half
+of the margin.
+
+==========  =========  ===========  ============  ===========  ===========
+group       direction  flat slack   outside, ps   first        revised
+                       ps                         budget, ps   budget, ps
+==========  =========  ===========  ============  ===========  ===========
+``lq_``     in         +356.7       246.1         450          430
+``lq_``     out        +8.0         732.6         450          740
+``lr_``     in         +299.1       248.0         450          400
+``bq_``     in         +335.3       301.4         450          470
+``br_``     out        +328.0       414.7         450          580
+``ef_``     in         +179.2       218.0         550          310
+``ef_``     out        +194.8       614.8         500          720
+``pw_``     in         +474.2       133.1         550          380
+``pw_``     out        +440.8       300.3         500          530
+``lc_``     in         +239.0       241.9         550          370
+``lc_``     out        +642.5       111.2         500          440
+``pc_``     out        +594.6       228.0         500          530
+==========  =========  ===========  ============  ===========  ===========
+
+The first budgets had underrated the spine's side of the crossbar request. The request windows and the
+round-robin grant take about 670 ps between the lane's request register and the bank address
+register, against the 150 ps assumed, and the lane's fetcher outputs travel about 220 um to the
+spine's north end. Those outputs of the partition now leave the spine the larger share. The reset and
+scan ports were not measured by the table and keep their first budgets.
 
 Top
 ~~~
 
-The top is 285.120 x 301.320 um (run r05): two partitions of 144.72 um with an 11.88 um channel in
-height, and two of 117.504 um with a spine of 50.112 um in width. The western partitions sit flush with
+The top is 295.488 x 309.960 um at the frozen partition outline: two partitions of 149.04 um with an
+11.88 um channel in height, and two of 122.688 um with a spine of 50.112 um in width. The western partitions sit flush with
 the west edge, SW in R0 and NW in MX above it, and the eastern ones flush with the east edge, SE in MY
 and NE in R180. The spine runs the full height. The crossbar and the NoC port sit at its centre, the
 fetcher pipelines at its north end, and writeback, AHB, the registers and level control at its south
@@ -219,3 +255,23 @@ on scan paths, repair buffers and the clock tree, about 5,000 cells per partitio
 partition should be near 19,000. LOOKUPS is the sizing parameter. Cells are counted at the first
 synthesis and at the first placement, and LOOKUPS is then set within its range to come nearest the
 estimate.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands since commit 1d11495. The runs that followed (r07 to r11) called for no
+change to it. Their misses came from the flow and the constraints: names and supply ties of the clock
+trunk, a port net named like its port, the grid's V6 cut pitch, repair margins and the port budgets,
+each fixed in the scripts.
+
+The outlines are fixed with the freeze:
+
+==========  ========================  ===========  ==========================================
+level       die, um                   area, um2    utilization
+==========  ========================  ===========  ==========================================
+bfs_part    122.688 x 149.040         18,285       49.4% placed, 52.8% routed (r11)
+bfs_engine  295.488 x 309.960         91,589       four partitions, 11.88 um channels,
+                                                   50.112 um spine
+==========  ========================  ===========  ==========================================
+
+The partition's core is 120.960 x 144.720 um, an aspect of 1:1.20.

@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run below is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs, 30 ps setup uncertainty, scan
-flops and clock gates in, and ideal clocks, since no clock tree is built yet. Slack on the SRAM paths
+flops and clock gates in. Runs r01 to r05 have ideal clocks, since no clock tree is built yet. Slack on the SRAM paths
 rests on the typical-only SRAM view and is an estimate. Hold, routing overflow and DRC are not
 measured before the clock tree and routing exist, so those columns read "not run".
 
@@ -23,8 +23,20 @@ r06    bfs_part    clock tree and routing   detailed   +16.0   0       +6.1     
                                             route      at GR           at GR                                        59% after the tree
 r07    bfs_part    fill, extraction, GDS    sign-off   +40.1   0       -2.0 at  0             0      26,869         117.504 x 144.720,
                                                                        FF                                           56.8% utilization
+r08    bfs_part    hold stage, restitch,    sign-off   +27.8   0       +2.6 at  0             0      26,869         117.504 x 144.720,
+                   recorded                                            FF                                           56.8% utilization
+r09    bfs_engine  clock trunk, routing     sign-off   -44.4   -1511   +7.2 at  0             not    34,398 own     285.120 x 301.320
+                                            without                    FF                     run
+                                            drc
+r10    bfs_engine  names and supplies,      sign-off   -25.2   -107    +4.9 at  0             26,822 34,398 own     285.120 x 301.320
+                   threshold ECO                                       FF                     V6
+r11    bfs_part    frozen outline, revised  sign-off   +15.8   0       +8.0 at  0             0      26,999         122.688 x 149.040,
+                   budgets, 15 ps hold                                 FF                                           52.8% utilization
 =====  ==========  =======================  =========  ======  ======  =======  ============  =====  =============  ==========================
 
-Placed cells leave out taps and fill. The records of r01 to r07 are in :doc:`r01_r03_partition`,
-:doc:`r04_r05_engine`, :doc:`r06_partition_route` and :doc:`r07_partition_signoff`. The DRC column of r06 counts the router's own
-markers, and that of r07 the sign-off deck's.
+Placed cells leave out taps and fill. The records are in :doc:`r01_r03_partition`,
+:doc:`r04_r05_engine`, :doc:`r06_partition_route`, :doc:`r07_partition_signoff`,
+:doc:`r08_partition_signoff_pass`, :doc:`r09_engine_route`, :doc:`r10_engine_signoff` and
+:doc:`r11_partition_freeze`. The DRC column of r06 counts the router's own markers, and the later ones
+the sign-off deck's. From r06 on, the hold column and the top's overflow and DRC columns are measured;
+the note at the head of this table holds for r01 to r05.

@@ -139,489 +139,513 @@ reason = "response held on clk from the access until the next request, read on f
 # Feed points on the M9 straps under the bumps, written by flow/bfs_engine/bumps.tcl (make bumps-engine).
 # Each rail has 16 um bumps on a 50 um pitch, in rows over the SRAM columns and the spine.
 [power]
-# VDD: 42 bumps, 264 points
+# VDD: 42 bumps, 240 points
 sources.VDD = [
-  ["M9", 9.180, 7.160],
-  ["M9", 9.180, 11.160],
-  ["M9", 9.180, 15.160],
-  ["M9", 9.180, 19.160],
-  ["M9", 9.180, 57.160],
-  ["M9", 9.180, 61.160],
-  ["M9", 9.180, 65.160],
-  ["M9", 9.180, 69.160],
-  ["M9", 9.180, 107.160],
-  ["M9", 9.180, 111.160],
-  ["M9", 9.180, 115.160],
-  ["M9", 9.180, 119.160],
-  ["M9", 9.180, 157.160],
-  ["M9", 9.180, 161.160],
-  ["M9", 9.180, 165.160],
-  ["M9", 9.180, 169.160],
-  ["M9", 9.180, 207.160],
-  ["M9", 9.180, 211.160],
-  ["M9", 9.180, 215.160],
-  ["M9", 9.180, 219.160],
-  ["M9", 9.180, 257.160],
-  ["M9", 9.180, 261.160],
-  ["M9", 9.180, 265.160],
-  ["M9", 9.180, 269.160],
-  ["M9", 52.380, 32.160],
-  ["M9", 52.380, 36.160],
-  ["M9", 52.380, 40.160],
-  ["M9", 52.380, 44.160],
-  ["M9", 52.380, 82.160],
-  ["M9", 52.380, 86.160],
-  ["M9", 52.380, 90.160],
-  ["M9", 52.380, 94.160],
-  ["M9", 52.380, 132.160],
-  ["M9", 52.380, 136.160],
-  ["M9", 52.380, 140.160],
-  ["M9", 52.380, 144.160],
-  ["M9", 52.380, 182.160],
-  ["M9", 52.380, 186.160],
-  ["M9", 52.380, 190.160],
-  ["M9", 52.380, 194.160],
-  ["M9", 52.380, 232.160],
-  ["M9", 52.380, 236.160],
-  ["M9", 52.380, 240.160],
-  ["M9", 52.380, 244.160],
-  ["M9", 52.380, 282.160],
-  ["M9", 52.380, 286.160],
-  ["M9", 52.380, 290.160],
-  ["M9", 52.380, 294.160],
-  ["M9", 95.580, 7.160],
-  ["M9", 95.580, 11.160],
-  ["M9", 95.580, 15.160],
-  ["M9", 95.580, 19.160],
-  ["M9", 95.580, 57.160],
-  ["M9", 95.580, 61.160],
-  ["M9", 95.580, 65.160],
-  ["M9", 95.580, 69.160],
-  ["M9", 95.580, 107.160],
-  ["M9", 95.580, 111.160],
-  ["M9", 95.580, 115.160],
-  ["M9", 95.580, 119.160],
-  ["M9", 95.580, 157.160],
-  ["M9", 95.580, 161.160],
-  ["M9", 95.580, 165.160],
-  ["M9", 95.580, 169.160],
-  ["M9", 95.580, 207.160],
-  ["M9", 95.580, 211.160],
-  ["M9", 95.580, 215.160],
-  ["M9", 95.580, 219.160],
-  ["M9", 95.580, 257.160],
-  ["M9", 95.580, 261.160],
-  ["M9", 95.580, 265.160],
-  ["M9", 95.580, 269.160],
-  ["M9", 138.780, 32.160],
-  ["M9", 138.780, 36.160],
-  ["M9", 138.780, 40.160],
-  ["M9", 138.780, 44.160],
-  ["M9", 149.580, 32.160],
-  ["M9", 149.580, 36.160],
-  ["M9", 149.580, 40.160],
-  ["M9", 149.580, 44.160],
-  ["M9", 138.780, 82.160],
-  ["M9", 138.780, 86.160],
-  ["M9", 138.780, 90.160],
-  ["M9", 138.780, 94.160],
-  ["M9", 149.580, 82.160],
-  ["M9", 149.580, 86.160],
-  ["M9", 149.580, 90.160],
-  ["M9", 149.580, 94.160],
-  ["M9", 138.780, 132.160],
-  ["M9", 138.780, 136.160],
-  ["M9", 138.780, 140.160],
-  ["M9", 138.780, 144.160],
-  ["M9", 149.580, 132.160],
-  ["M9", 149.580, 136.160],
-  ["M9", 149.580, 140.160],
-  ["M9", 149.580, 144.160],
-  ["M9", 138.780, 182.160],
-  ["M9", 138.780, 186.160],
-  ["M9", 138.780, 190.160],
-  ["M9", 138.780, 194.160],
-  ["M9", 149.580, 182.160],
-  ["M9", 149.580, 186.160],
-  ["M9", 149.580, 190.160],
-  ["M9", 149.580, 194.160],
-  ["M9", 138.780, 232.160],
-  ["M9", 138.780, 236.160],
-  ["M9", 138.780, 240.160],
-  ["M9", 138.780, 244.160],
-  ["M9", 149.580, 232.160],
-  ["M9", 149.580, 236.160],
-  ["M9", 149.580, 240.160],
-  ["M9", 149.580, 244.160],
-  ["M9", 138.780, 282.160],
-  ["M9", 138.780, 286.160],
-  ["M9", 138.780, 290.160],
-  ["M9", 138.780, 294.160],
-  ["M9", 149.580, 282.160],
-  ["M9", 149.580, 286.160],
-  ["M9", 149.580, 290.160],
-  ["M9", 149.580, 294.160],
-  ["M9", 181.980, 7.160],
-  ["M9", 181.980, 11.160],
-  ["M9", 181.980, 15.160],
-  ["M9", 181.980, 19.160],
-  ["M9", 192.780, 7.160],
-  ["M9", 192.780, 11.160],
-  ["M9", 192.780, 15.160],
-  ["M9", 192.780, 19.160],
-  ["M9", 181.980, 57.160],
-  ["M9", 181.980, 61.160],
-  ["M9", 181.980, 65.160],
-  ["M9", 181.980, 69.160],
-  ["M9", 192.780, 57.160],
-  ["M9", 192.780, 61.160],
-  ["M9", 192.780, 65.160],
-  ["M9", 192.780, 69.160],
-  ["M9", 181.980, 107.160],
-  ["M9", 181.980, 111.160],
-  ["M9", 181.980, 115.160],
-  ["M9", 181.980, 119.160],
-  ["M9", 192.780, 107.160],
-  ["M9", 192.780, 111.160],
-  ["M9", 192.780, 115.160],
-  ["M9", 192.780, 119.160],
-  ["M9", 181.980, 157.160],
-  ["M9", 181.980, 161.160],
-  ["M9", 181.980, 165.160],
-  ["M9", 181.980, 169.160],
-  ["M9", 192.780, 157.160],
-  ["M9", 192.780, 161.160],
-  ["M9", 192.780, 165.160],
-  ["M9", 192.780, 169.160],
-  ["M9", 181.980, 207.160],
-  ["M9", 181.980, 211.160],
-  ["M9", 181.980, 215.160],
-  ["M9", 181.980, 219.160],
-  ["M9", 192.780, 207.160],
-  ["M9", 192.780, 211.160],
-  ["M9", 192.780, 215.160],
-  ["M9", 192.780, 219.160],
-  ["M9", 181.980, 257.160],
-  ["M9", 181.980, 261.160],
-  ["M9", 181.980, 265.160],
-  ["M9", 181.980, 269.160],
-  ["M9", 192.780, 257.160],
-  ["M9", 192.780, 261.160],
-  ["M9", 192.780, 265.160],
-  ["M9", 192.780, 269.160],
-  ["M9", 225.180, 32.160],
-  ["M9", 225.180, 36.160],
-  ["M9", 225.180, 40.160],
-  ["M9", 225.180, 44.160],
-  ["M9", 235.980, 32.160],
-  ["M9", 235.980, 36.160],
-  ["M9", 235.980, 40.160],
-  ["M9", 235.980, 44.160],
-  ["M9", 225.180, 82.160],
-  ["M9", 225.180, 86.160],
-  ["M9", 225.180, 90.160],
-  ["M9", 225.180, 94.160],
-  ["M9", 235.980, 82.160],
-  ["M9", 235.980, 86.160],
-  ["M9", 235.980, 90.160],
-  ["M9", 235.980, 94.160],
-  ["M9", 225.180, 132.160],
-  ["M9", 225.180, 136.160],
-  ["M9", 225.180, 140.160],
-  ["M9", 225.180, 144.160],
-  ["M9", 235.980, 132.160],
-  ["M9", 235.980, 136.160],
-  ["M9", 235.980, 140.160],
-  ["M9", 235.980, 144.160],
-  ["M9", 225.180, 182.160],
-  ["M9", 225.180, 186.160],
-  ["M9", 225.180, 190.160],
-  ["M9", 225.180, 194.160],
-  ["M9", 235.980, 182.160],
-  ["M9", 235.980, 186.160],
-  ["M9", 235.980, 190.160],
-  ["M9", 235.980, 194.160],
-  ["M9", 225.180, 232.160],
-  ["M9", 225.180, 236.160],
-  ["M9", 225.180, 240.160],
-  ["M9", 225.180, 244.160],
-  ["M9", 235.980, 232.160],
-  ["M9", 235.980, 236.160],
-  ["M9", 235.980, 240.160],
-  ["M9", 235.980, 244.160],
-  ["M9", 225.180, 282.160],
-  ["M9", 225.180, 286.160],
-  ["M9", 225.180, 290.160],
-  ["M9", 225.180, 294.160],
-  ["M9", 235.980, 282.160],
-  ["M9", 235.980, 286.160],
-  ["M9", 235.980, 290.160],
-  ["M9", 235.980, 294.160],
-  ["M9", 268.380, 7.160],
-  ["M9", 268.380, 11.160],
-  ["M9", 268.380, 15.160],
-  ["M9", 268.380, 19.160],
-  ["M9", 279.180, 7.160],
-  ["M9", 279.180, 11.160],
-  ["M9", 279.180, 15.160],
-  ["M9", 279.180, 19.160],
-  ["M9", 268.380, 57.160],
-  ["M9", 268.380, 61.160],
-  ["M9", 268.380, 65.160],
-  ["M9", 268.380, 69.160],
-  ["M9", 279.180, 57.160],
-  ["M9", 279.180, 61.160],
-  ["M9", 279.180, 65.160],
-  ["M9", 279.180, 69.160],
-  ["M9", 268.380, 107.160],
-  ["M9", 268.380, 111.160],
-  ["M9", 268.380, 115.160],
-  ["M9", 268.380, 119.160],
-  ["M9", 279.180, 107.160],
-  ["M9", 279.180, 111.160],
-  ["M9", 279.180, 115.160],
-  ["M9", 279.180, 119.160],
-  ["M9", 268.380, 157.160],
-  ["M9", 268.380, 161.160],
-  ["M9", 268.380, 165.160],
-  ["M9", 268.380, 169.160],
-  ["M9", 279.180, 157.160],
-  ["M9", 279.180, 161.160],
-  ["M9", 279.180, 165.160],
-  ["M9", 279.180, 169.160],
-  ["M9", 268.380, 207.160],
-  ["M9", 268.380, 211.160],
-  ["M9", 268.380, 215.160],
-  ["M9", 268.380, 219.160],
-  ["M9", 279.180, 207.160],
-  ["M9", 279.180, 211.160],
-  ["M9", 279.180, 215.160],
-  ["M9", 279.180, 219.160],
-  ["M9", 268.380, 257.160],
-  ["M9", 268.380, 261.160],
-  ["M9", 268.380, 265.160],
-  ["M9", 268.380, 269.160],
-  ["M9", 279.180, 257.160],
-  ["M9", 279.180, 261.160],
-  ["M9", 279.180, 265.160],
-  ["M9", 279.180, 269.160]
+  ["M9", 9.180, 11.480],
+  ["M9", 9.180, 15.480],
+  ["M9", 9.180, 19.480],
+  ["M9", 9.180, 23.480],
+  ["M9", 9.180, 61.480],
+  ["M9", 9.180, 65.480],
+  ["M9", 9.180, 69.480],
+  ["M9", 9.180, 73.480],
+  ["M9", 9.180, 111.480],
+  ["M9", 9.180, 115.480],
+  ["M9", 9.180, 119.480],
+  ["M9", 9.180, 123.480],
+  ["M9", 9.180, 161.480],
+  ["M9", 9.180, 165.480],
+  ["M9", 9.180, 169.480],
+  ["M9", 9.180, 173.480],
+  ["M9", 9.180, 211.480],
+  ["M9", 9.180, 215.480],
+  ["M9", 9.180, 219.480],
+  ["M9", 9.180, 223.480],
+  ["M9", 9.180, 261.480],
+  ["M9", 9.180, 265.480],
+  ["M9", 9.180, 269.480],
+  ["M9", 9.180, 273.480],
+  ["M9", 52.380, 36.480],
+  ["M9", 52.380, 40.480],
+  ["M9", 52.380, 44.480],
+  ["M9", 52.380, 48.480],
+  ["M9", 52.380, 86.480],
+  ["M9", 52.380, 90.480],
+  ["M9", 52.380, 94.480],
+  ["M9", 52.380, 98.480],
+  ["M9", 52.380, 136.480],
+  ["M9", 52.380, 140.480],
+  ["M9", 52.380, 144.480],
+  ["M9", 52.380, 148.480],
+  ["M9", 52.380, 186.480],
+  ["M9", 52.380, 190.480],
+  ["M9", 52.380, 194.480],
+  ["M9", 52.380, 198.480],
+  ["M9", 52.380, 236.480],
+  ["M9", 52.380, 240.480],
+  ["M9", 52.380, 244.480],
+  ["M9", 52.380, 248.480],
+  ["M9", 52.380, 286.480],
+  ["M9", 52.380, 290.480],
+  ["M9", 52.380, 294.480],
+  ["M9", 52.380, 298.480],
+  ["M9", 106.380, 11.480],
+  ["M9", 106.380, 15.480],
+  ["M9", 106.380, 19.480],
+  ["M9", 106.380, 23.480],
+  ["M9", 95.580, 11.480],
+  ["M9", 95.580, 15.480],
+  ["M9", 95.580, 19.480],
+  ["M9", 95.580, 23.480],
+  ["M9", 106.380, 61.480],
+  ["M9", 106.380, 65.480],
+  ["M9", 106.380, 69.480],
+  ["M9", 106.380, 73.480],
+  ["M9", 95.580, 61.480],
+  ["M9", 95.580, 65.480],
+  ["M9", 95.580, 69.480],
+  ["M9", 95.580, 73.480],
+  ["M9", 106.380, 111.480],
+  ["M9", 106.380, 115.480],
+  ["M9", 106.380, 119.480],
+  ["M9", 106.380, 123.480],
+  ["M9", 95.580, 111.480],
+  ["M9", 95.580, 115.480],
+  ["M9", 95.580, 119.480],
+  ["M9", 95.580, 123.480],
+  ["M9", 106.380, 161.480],
+  ["M9", 106.380, 165.480],
+  ["M9", 106.380, 169.480],
+  ["M9", 106.380, 173.480],
+  ["M9", 95.580, 161.480],
+  ["M9", 95.580, 165.480],
+  ["M9", 95.580, 169.480],
+  ["M9", 95.580, 173.480],
+  ["M9", 106.380, 211.480],
+  ["M9", 106.380, 215.480],
+  ["M9", 106.380, 219.480],
+  ["M9", 106.380, 223.480],
+  ["M9", 95.580, 211.480],
+  ["M9", 95.580, 215.480],
+  ["M9", 95.580, 219.480],
+  ["M9", 95.580, 223.480],
+  ["M9", 106.380, 261.480],
+  ["M9", 106.380, 265.480],
+  ["M9", 106.380, 269.480],
+  ["M9", 106.380, 273.480],
+  ["M9", 95.580, 261.480],
+  ["M9", 95.580, 265.480],
+  ["M9", 95.580, 269.480],
+  ["M9", 95.580, 273.480],
+  ["M9", 149.580, 36.480],
+  ["M9", 149.580, 40.480],
+  ["M9", 149.580, 44.480],
+  ["M9", 149.580, 48.480],
+  ["M9", 149.580, 86.480],
+  ["M9", 149.580, 90.480],
+  ["M9", 149.580, 94.480],
+  ["M9", 149.580, 98.480],
+  ["M9", 149.580, 136.480],
+  ["M9", 149.580, 140.480],
+  ["M9", 149.580, 144.480],
+  ["M9", 149.580, 148.480],
+  ["M9", 149.580, 186.480],
+  ["M9", 149.580, 190.480],
+  ["M9", 149.580, 194.480],
+  ["M9", 149.580, 198.480],
+  ["M9", 149.580, 236.480],
+  ["M9", 149.580, 240.480],
+  ["M9", 149.580, 244.480],
+  ["M9", 149.580, 248.480],
+  ["M9", 149.580, 286.480],
+  ["M9", 149.580, 290.480],
+  ["M9", 149.580, 294.480],
+  ["M9", 149.580, 298.480],
+  ["M9", 192.780, 11.480],
+  ["M9", 192.780, 15.480],
+  ["M9", 192.780, 19.480],
+  ["M9", 192.780, 23.480],
+  ["M9", 192.780, 61.480],
+  ["M9", 192.780, 65.480],
+  ["M9", 192.780, 69.480],
+  ["M9", 192.780, 73.480],
+  ["M9", 192.780, 111.480],
+  ["M9", 192.780, 115.480],
+  ["M9", 192.780, 119.480],
+  ["M9", 192.780, 123.480],
+  ["M9", 192.780, 161.480],
+  ["M9", 192.780, 165.480],
+  ["M9", 192.780, 169.480],
+  ["M9", 192.780, 173.480],
+  ["M9", 192.780, 211.480],
+  ["M9", 192.780, 215.480],
+  ["M9", 192.780, 219.480],
+  ["M9", 192.780, 223.480],
+  ["M9", 192.780, 261.480],
+  ["M9", 192.780, 265.480],
+  ["M9", 192.780, 269.480],
+  ["M9", 192.780, 273.480],
+  ["M9", 235.980, 36.480],
+  ["M9", 235.980, 40.480],
+  ["M9", 235.980, 44.480],
+  ["M9", 235.980, 48.480],
+  ["M9", 246.780, 36.480],
+  ["M9", 246.780, 40.480],
+  ["M9", 246.780, 44.480],
+  ["M9", 246.780, 48.480],
+  ["M9", 235.980, 86.480],
+  ["M9", 235.980, 90.480],
+  ["M9", 235.980, 94.480],
+  ["M9", 235.980, 98.480],
+  ["M9", 246.780, 86.480],
+  ["M9", 246.780, 90.480],
+  ["M9", 246.780, 94.480],
+  ["M9", 246.780, 98.480],
+  ["M9", 235.980, 136.480],
+  ["M9", 235.980, 140.480],
+  ["M9", 235.980, 144.480],
+  ["M9", 235.980, 148.480],
+  ["M9", 246.780, 136.480],
+  ["M9", 246.780, 140.480],
+  ["M9", 246.780, 144.480],
+  ["M9", 246.780, 148.480],
+  ["M9", 235.980, 186.480],
+  ["M9", 235.980, 190.480],
+  ["M9", 235.980, 194.480],
+  ["M9", 235.980, 198.480],
+  ["M9", 246.780, 186.480],
+  ["M9", 246.780, 190.480],
+  ["M9", 246.780, 194.480],
+  ["M9", 246.780, 198.480],
+  ["M9", 235.980, 236.480],
+  ["M9", 235.980, 240.480],
+  ["M9", 235.980, 244.480],
+  ["M9", 235.980, 248.480],
+  ["M9", 246.780, 236.480],
+  ["M9", 246.780, 240.480],
+  ["M9", 246.780, 244.480],
+  ["M9", 246.780, 248.480],
+  ["M9", 235.980, 286.480],
+  ["M9", 235.980, 290.480],
+  ["M9", 235.980, 294.480],
+  ["M9", 235.980, 298.480],
+  ["M9", 246.780, 286.480],
+  ["M9", 246.780, 290.480],
+  ["M9", 246.780, 294.480],
+  ["M9", 246.780, 298.480],
+  ["M9", 279.180, 11.480],
+  ["M9", 279.180, 15.480],
+  ["M9", 279.180, 19.480],
+  ["M9", 279.180, 23.480],
+  ["M9", 289.980, 11.480],
+  ["M9", 289.980, 15.480],
+  ["M9", 289.980, 19.480],
+  ["M9", 289.980, 23.480],
+  ["M9", 279.180, 61.480],
+  ["M9", 279.180, 65.480],
+  ["M9", 279.180, 69.480],
+  ["M9", 279.180, 73.480],
+  ["M9", 289.980, 61.480],
+  ["M9", 289.980, 65.480],
+  ["M9", 289.980, 69.480],
+  ["M9", 289.980, 73.480],
+  ["M9", 279.180, 111.480],
+  ["M9", 279.180, 115.480],
+  ["M9", 279.180, 119.480],
+  ["M9", 279.180, 123.480],
+  ["M9", 289.980, 111.480],
+  ["M9", 289.980, 115.480],
+  ["M9", 289.980, 119.480],
+  ["M9", 289.980, 123.480],
+  ["M9", 279.180, 161.480],
+  ["M9", 279.180, 165.480],
+  ["M9", 279.180, 169.480],
+  ["M9", 279.180, 173.480],
+  ["M9", 289.980, 161.480],
+  ["M9", 289.980, 165.480],
+  ["M9", 289.980, 169.480],
+  ["M9", 289.980, 173.480],
+  ["M9", 279.180, 211.480],
+  ["M9", 279.180, 215.480],
+  ["M9", 279.180, 219.480],
+  ["M9", 279.180, 223.480],
+  ["M9", 289.980, 211.480],
+  ["M9", 289.980, 215.480],
+  ["M9", 289.980, 219.480],
+  ["M9", 289.980, 223.480],
+  ["M9", 279.180, 261.480],
+  ["M9", 279.180, 265.480],
+  ["M9", 279.180, 269.480],
+  ["M9", 279.180, 273.480],
+  ["M9", 289.980, 261.480],
+  ["M9", 289.980, 265.480],
+  ["M9", 289.980, 269.480],
+  ["M9", 289.980, 273.480]
 ]
-# VSS: 42 bumps, 216 points
+# VSS: 42 bumps, 264 points
 sources.VSS = [
-  ["M9", 14.580, 32.160],
-  ["M9", 14.580, 36.160],
-  ["M9", 14.580, 40.160],
-  ["M9", 14.580, 44.160],
-  ["M9", 3.780, 32.160],
-  ["M9", 3.780, 36.160],
-  ["M9", 3.780, 40.160],
-  ["M9", 3.780, 44.160],
-  ["M9", 14.580, 82.160],
-  ["M9", 14.580, 86.160],
-  ["M9", 14.580, 90.160],
-  ["M9", 14.580, 94.160],
-  ["M9", 3.780, 82.160],
-  ["M9", 3.780, 86.160],
-  ["M9", 3.780, 90.160],
-  ["M9", 3.780, 94.160],
-  ["M9", 14.580, 132.160],
-  ["M9", 14.580, 136.160],
-  ["M9", 14.580, 140.160],
-  ["M9", 14.580, 144.160],
-  ["M9", 3.780, 132.160],
-  ["M9", 3.780, 136.160],
-  ["M9", 3.780, 140.160],
-  ["M9", 3.780, 144.160],
-  ["M9", 14.580, 182.160],
-  ["M9", 14.580, 186.160],
-  ["M9", 14.580, 190.160],
-  ["M9", 14.580, 194.160],
-  ["M9", 3.780, 182.160],
-  ["M9", 3.780, 186.160],
-  ["M9", 3.780, 190.160],
-  ["M9", 3.780, 194.160],
-  ["M9", 14.580, 232.160],
-  ["M9", 14.580, 236.160],
-  ["M9", 14.580, 240.160],
-  ["M9", 14.580, 244.160],
-  ["M9", 3.780, 232.160],
-  ["M9", 3.780, 236.160],
-  ["M9", 3.780, 240.160],
-  ["M9", 3.780, 244.160],
-  ["M9", 14.580, 282.160],
-  ["M9", 14.580, 286.160],
-  ["M9", 14.580, 290.160],
-  ["M9", 14.580, 294.160],
-  ["M9", 3.780, 282.160],
-  ["M9", 3.780, 286.160],
-  ["M9", 3.780, 290.160],
-  ["M9", 3.780, 294.160],
-  ["M9", 46.980, 7.160],
-  ["M9", 46.980, 11.160],
-  ["M9", 46.980, 15.160],
-  ["M9", 46.980, 19.160],
-  ["M9", 57.780, 7.160],
-  ["M9", 57.780, 11.160],
-  ["M9", 57.780, 15.160],
-  ["M9", 57.780, 19.160],
-  ["M9", 46.980, 57.160],
-  ["M9", 46.980, 61.160],
-  ["M9", 46.980, 65.160],
-  ["M9", 46.980, 69.160],
-  ["M9", 57.780, 57.160],
-  ["M9", 57.780, 61.160],
-  ["M9", 57.780, 65.160],
-  ["M9", 57.780, 69.160],
-  ["M9", 46.980, 107.160],
-  ["M9", 46.980, 111.160],
-  ["M9", 46.980, 115.160],
-  ["M9", 46.980, 119.160],
-  ["M9", 57.780, 107.160],
-  ["M9", 57.780, 111.160],
-  ["M9", 57.780, 115.160],
-  ["M9", 57.780, 119.160],
-  ["M9", 46.980, 157.160],
-  ["M9", 46.980, 161.160],
-  ["M9", 46.980, 165.160],
-  ["M9", 46.980, 169.160],
-  ["M9", 57.780, 157.160],
-  ["M9", 57.780, 161.160],
-  ["M9", 57.780, 165.160],
-  ["M9", 57.780, 169.160],
-  ["M9", 46.980, 207.160],
-  ["M9", 46.980, 211.160],
-  ["M9", 46.980, 215.160],
-  ["M9", 46.980, 219.160],
-  ["M9", 57.780, 207.160],
-  ["M9", 57.780, 211.160],
-  ["M9", 57.780, 215.160],
-  ["M9", 57.780, 219.160],
-  ["M9", 46.980, 257.160],
-  ["M9", 46.980, 261.160],
-  ["M9", 46.980, 265.160],
-  ["M9", 46.980, 269.160],
-  ["M9", 57.780, 257.160],
-  ["M9", 57.780, 261.160],
-  ["M9", 57.780, 265.160],
-  ["M9", 57.780, 269.160],
-  ["M9", 100.980, 32.160],
-  ["M9", 100.980, 36.160],
-  ["M9", 100.980, 40.160],
-  ["M9", 100.980, 44.160],
-  ["M9", 100.980, 82.160],
-  ["M9", 100.980, 86.160],
-  ["M9", 100.980, 90.160],
-  ["M9", 100.980, 94.160],
-  ["M9", 100.980, 132.160],
-  ["M9", 100.980, 136.160],
-  ["M9", 100.980, 140.160],
-  ["M9", 100.980, 144.160],
-  ["M9", 100.980, 182.160],
-  ["M9", 100.980, 186.160],
-  ["M9", 100.980, 190.160],
-  ["M9", 100.980, 194.160],
-  ["M9", 100.980, 232.160],
-  ["M9", 100.980, 236.160],
-  ["M9", 100.980, 240.160],
-  ["M9", 100.980, 244.160],
-  ["M9", 100.980, 282.160],
-  ["M9", 100.980, 286.160],
-  ["M9", 100.980, 290.160],
-  ["M9", 100.980, 294.160],
-  ["M9", 144.180, 7.160],
-  ["M9", 144.180, 11.160],
-  ["M9", 144.180, 15.160],
-  ["M9", 144.180, 19.160],
-  ["M9", 144.180, 57.160],
-  ["M9", 144.180, 61.160],
-  ["M9", 144.180, 65.160],
-  ["M9", 144.180, 69.160],
-  ["M9", 144.180, 107.160],
-  ["M9", 144.180, 111.160],
-  ["M9", 144.180, 115.160],
-  ["M9", 144.180, 119.160],
-  ["M9", 144.180, 157.160],
-  ["M9", 144.180, 161.160],
-  ["M9", 144.180, 165.160],
-  ["M9", 144.180, 169.160],
-  ["M9", 144.180, 207.160],
-  ["M9", 144.180, 211.160],
-  ["M9", 144.180, 215.160],
-  ["M9", 144.180, 219.160],
-  ["M9", 144.180, 257.160],
-  ["M9", 144.180, 261.160],
-  ["M9", 144.180, 265.160],
-  ["M9", 144.180, 269.160],
-  ["M9", 187.380, 32.160],
-  ["M9", 187.380, 36.160],
-  ["M9", 187.380, 40.160],
-  ["M9", 187.380, 44.160],
-  ["M9", 187.380, 82.160],
-  ["M9", 187.380, 86.160],
-  ["M9", 187.380, 90.160],
-  ["M9", 187.380, 94.160],
-  ["M9", 187.380, 132.160],
-  ["M9", 187.380, 136.160],
-  ["M9", 187.380, 140.160],
-  ["M9", 187.380, 144.160],
-  ["M9", 187.380, 182.160],
-  ["M9", 187.380, 186.160],
-  ["M9", 187.380, 190.160],
-  ["M9", 187.380, 194.160],
-  ["M9", 187.380, 232.160],
-  ["M9", 187.380, 236.160],
-  ["M9", 187.380, 240.160],
-  ["M9", 187.380, 244.160],
-  ["M9", 187.380, 282.160],
-  ["M9", 187.380, 286.160],
-  ["M9", 187.380, 290.160],
-  ["M9", 187.380, 294.160],
-  ["M9", 230.580, 7.160],
-  ["M9", 230.580, 11.160],
-  ["M9", 230.580, 15.160],
-  ["M9", 230.580, 19.160],
-  ["M9", 230.580, 57.160],
-  ["M9", 230.580, 61.160],
-  ["M9", 230.580, 65.160],
-  ["M9", 230.580, 69.160],
-  ["M9", 230.580, 107.160],
-  ["M9", 230.580, 111.160],
-  ["M9", 230.580, 115.160],
-  ["M9", 230.580, 119.160],
-  ["M9", 230.580, 157.160],
-  ["M9", 230.580, 161.160],
-  ["M9", 230.580, 165.160],
-  ["M9", 230.580, 169.160],
-  ["M9", 230.580, 207.160],
-  ["M9", 230.580, 211.160],
-  ["M9", 230.580, 215.160],
-  ["M9", 230.580, 219.160],
-  ["M9", 230.580, 257.160],
-  ["M9", 230.580, 261.160],
-  ["M9", 230.580, 265.160],
-  ["M9", 230.580, 269.160],
-  ["M9", 273.780, 32.160],
-  ["M9", 273.780, 36.160],
-  ["M9", 273.780, 40.160],
-  ["M9", 273.780, 44.160],
-  ["M9", 273.780, 82.160],
-  ["M9", 273.780, 86.160],
-  ["M9", 273.780, 90.160],
-  ["M9", 273.780, 94.160],
-  ["M9", 273.780, 132.160],
-  ["M9", 273.780, 136.160],
-  ["M9", 273.780, 140.160],
-  ["M9", 273.780, 144.160],
-  ["M9", 273.780, 182.160],
-  ["M9", 273.780, 186.160],
-  ["M9", 273.780, 190.160],
-  ["M9", 273.780, 194.160],
-  ["M9", 273.780, 232.160],
-  ["M9", 273.780, 236.160],
-  ["M9", 273.780, 240.160],
-  ["M9", 273.780, 244.160],
-  ["M9", 273.780, 282.160],
-  ["M9", 273.780, 286.160],
-  ["M9", 273.780, 290.160],
-  ["M9", 273.780, 294.160]
+  ["M9", 14.580, 36.480],
+  ["M9", 14.580, 40.480],
+  ["M9", 14.580, 44.480],
+  ["M9", 14.580, 48.480],
+  ["M9", 3.780, 36.480],
+  ["M9", 3.780, 40.480],
+  ["M9", 3.780, 44.480],
+  ["M9", 3.780, 48.480],
+  ["M9", 14.580, 86.480],
+  ["M9", 14.580, 90.480],
+  ["M9", 14.580, 94.480],
+  ["M9", 14.580, 98.480],
+  ["M9", 3.780, 86.480],
+  ["M9", 3.780, 90.480],
+  ["M9", 3.780, 94.480],
+  ["M9", 3.780, 98.480],
+  ["M9", 14.580, 136.480],
+  ["M9", 14.580, 140.480],
+  ["M9", 14.580, 144.480],
+  ["M9", 14.580, 148.480],
+  ["M9", 3.780, 136.480],
+  ["M9", 3.780, 140.480],
+  ["M9", 3.780, 144.480],
+  ["M9", 3.780, 148.480],
+  ["M9", 14.580, 186.480],
+  ["M9", 14.580, 190.480],
+  ["M9", 14.580, 194.480],
+  ["M9", 14.580, 198.480],
+  ["M9", 3.780, 186.480],
+  ["M9", 3.780, 190.480],
+  ["M9", 3.780, 194.480],
+  ["M9", 3.780, 198.480],
+  ["M9", 14.580, 236.480],
+  ["M9", 14.580, 240.480],
+  ["M9", 14.580, 244.480],
+  ["M9", 14.580, 248.480],
+  ["M9", 3.780, 236.480],
+  ["M9", 3.780, 240.480],
+  ["M9", 3.780, 244.480],
+  ["M9", 3.780, 248.480],
+  ["M9", 14.580, 286.480],
+  ["M9", 14.580, 290.480],
+  ["M9", 14.580, 294.480],
+  ["M9", 14.580, 298.480],
+  ["M9", 3.780, 286.480],
+  ["M9", 3.780, 290.480],
+  ["M9", 3.780, 294.480],
+  ["M9", 3.780, 298.480],
+  ["M9", 46.980, 11.480],
+  ["M9", 46.980, 15.480],
+  ["M9", 46.980, 19.480],
+  ["M9", 46.980, 23.480],
+  ["M9", 57.780, 11.480],
+  ["M9", 57.780, 15.480],
+  ["M9", 57.780, 19.480],
+  ["M9", 57.780, 23.480],
+  ["M9", 46.980, 61.480],
+  ["M9", 46.980, 65.480],
+  ["M9", 46.980, 69.480],
+  ["M9", 46.980, 73.480],
+  ["M9", 57.780, 61.480],
+  ["M9", 57.780, 65.480],
+  ["M9", 57.780, 69.480],
+  ["M9", 57.780, 73.480],
+  ["M9", 46.980, 111.480],
+  ["M9", 46.980, 115.480],
+  ["M9", 46.980, 119.480],
+  ["M9", 46.980, 123.480],
+  ["M9", 57.780, 111.480],
+  ["M9", 57.780, 115.480],
+  ["M9", 57.780, 119.480],
+  ["M9", 57.780, 123.480],
+  ["M9", 46.980, 161.480],
+  ["M9", 46.980, 165.480],
+  ["M9", 46.980, 169.480],
+  ["M9", 46.980, 173.480],
+  ["M9", 57.780, 161.480],
+  ["M9", 57.780, 165.480],
+  ["M9", 57.780, 169.480],
+  ["M9", 57.780, 173.480],
+  ["M9", 46.980, 211.480],
+  ["M9", 46.980, 215.480],
+  ["M9", 46.980, 219.480],
+  ["M9", 46.980, 223.480],
+  ["M9", 57.780, 211.480],
+  ["M9", 57.780, 215.480],
+  ["M9", 57.780, 219.480],
+  ["M9", 57.780, 223.480],
+  ["M9", 46.980, 261.480],
+  ["M9", 46.980, 265.480],
+  ["M9", 46.980, 269.480],
+  ["M9", 46.980, 273.480],
+  ["M9", 57.780, 261.480],
+  ["M9", 57.780, 265.480],
+  ["M9", 57.780, 269.480],
+  ["M9", 57.780, 273.480],
+  ["M9", 100.980, 36.480],
+  ["M9", 100.980, 40.480],
+  ["M9", 100.980, 44.480],
+  ["M9", 100.980, 48.480],
+  ["M9", 100.980, 86.480],
+  ["M9", 100.980, 90.480],
+  ["M9", 100.980, 94.480],
+  ["M9", 100.980, 98.480],
+  ["M9", 100.980, 136.480],
+  ["M9", 100.980, 140.480],
+  ["M9", 100.980, 144.480],
+  ["M9", 100.980, 148.480],
+  ["M9", 100.980, 186.480],
+  ["M9", 100.980, 190.480],
+  ["M9", 100.980, 194.480],
+  ["M9", 100.980, 198.480],
+  ["M9", 100.980, 236.480],
+  ["M9", 100.980, 240.480],
+  ["M9", 100.980, 244.480],
+  ["M9", 100.980, 248.480],
+  ["M9", 100.980, 286.480],
+  ["M9", 100.980, 290.480],
+  ["M9", 100.980, 294.480],
+  ["M9", 100.980, 298.480],
+  ["M9", 144.180, 11.480],
+  ["M9", 144.180, 15.480],
+  ["M9", 144.180, 19.480],
+  ["M9", 144.180, 23.480],
+  ["M9", 154.980, 11.480],
+  ["M9", 154.980, 15.480],
+  ["M9", 154.980, 19.480],
+  ["M9", 154.980, 23.480],
+  ["M9", 144.180, 61.480],
+  ["M9", 144.180, 65.480],
+  ["M9", 144.180, 69.480],
+  ["M9", 144.180, 73.480],
+  ["M9", 154.980, 61.480],
+  ["M9", 154.980, 65.480],
+  ["M9", 154.980, 69.480],
+  ["M9", 154.980, 73.480],
+  ["M9", 144.180, 111.480],
+  ["M9", 144.180, 115.480],
+  ["M9", 144.180, 119.480],
+  ["M9", 144.180, 123.480],
+  ["M9", 154.980, 111.480],
+  ["M9", 154.980, 115.480],
+  ["M9", 154.980, 119.480],
+  ["M9", 154.980, 123.480],
+  ["M9", 144.180, 161.480],
+  ["M9", 144.180, 165.480],
+  ["M9", 144.180, 169.480],
+  ["M9", 144.180, 173.480],
+  ["M9", 154.980, 161.480],
+  ["M9", 154.980, 165.480],
+  ["M9", 154.980, 169.480],
+  ["M9", 154.980, 173.480],
+  ["M9", 144.180, 211.480],
+  ["M9", 144.180, 215.480],
+  ["M9", 144.180, 219.480],
+  ["M9", 144.180, 223.480],
+  ["M9", 154.980, 211.480],
+  ["M9", 154.980, 215.480],
+  ["M9", 154.980, 219.480],
+  ["M9", 154.980, 223.480],
+  ["M9", 144.180, 261.480],
+  ["M9", 144.180, 265.480],
+  ["M9", 144.180, 269.480],
+  ["M9", 144.180, 273.480],
+  ["M9", 154.980, 261.480],
+  ["M9", 154.980, 265.480],
+  ["M9", 154.980, 269.480],
+  ["M9", 154.980, 273.480],
+  ["M9", 187.380, 36.480],
+  ["M9", 187.380, 40.480],
+  ["M9", 187.380, 44.480],
+  ["M9", 187.380, 48.480],
+  ["M9", 198.180, 36.480],
+  ["M9", 198.180, 40.480],
+  ["M9", 198.180, 44.480],
+  ["M9", 198.180, 48.480],
+  ["M9", 187.380, 86.480],
+  ["M9", 187.380, 90.480],
+  ["M9", 187.380, 94.480],
+  ["M9", 187.380, 98.480],
+  ["M9", 198.180, 86.480],
+  ["M9", 198.180, 90.480],
+  ["M9", 198.180, 94.480],
+  ["M9", 198.180, 98.480],
+  ["M9", 187.380, 136.480],
+  ["M9", 187.380, 140.480],
+  ["M9", 187.380, 144.480],
+  ["M9", 187.380, 148.480],
+  ["M9", 198.180, 136.480],
+  ["M9", 198.180, 140.480],
+  ["M9", 198.180, 144.480],
+  ["M9", 198.180, 148.480],
+  ["M9", 187.380, 186.480],
+  ["M9", 187.380, 190.480],
+  ["M9", 187.380, 194.480],
+  ["M9", 187.380, 198.480],
+  ["M9", 198.180, 186.480],
+  ["M9", 198.180, 190.480],
+  ["M9", 198.180, 194.480],
+  ["M9", 198.180, 198.480],
+  ["M9", 187.380, 236.480],
+  ["M9", 187.380, 240.480],
+  ["M9", 187.380, 244.480],
+  ["M9", 187.380, 248.480],
+  ["M9", 198.180, 236.480],
+  ["M9", 198.180, 240.480],
+  ["M9", 198.180, 244.480],
+  ["M9", 198.180, 248.480],
+  ["M9", 187.380, 286.480],
+  ["M9", 187.380, 290.480],
+  ["M9", 187.380, 294.480],
+  ["M9", 187.380, 298.480],
+  ["M9", 198.180, 286.480],
+  ["M9", 198.180, 290.480],
+  ["M9", 198.180, 294.480],
+  ["M9", 198.180, 298.480],
+  ["M9", 241.380, 11.480],
+  ["M9", 241.380, 15.480],
+  ["M9", 241.380, 19.480],
+  ["M9", 241.380, 23.480],
+  ["M9", 241.380, 61.480],
+  ["M9", 241.380, 65.480],
+  ["M9", 241.380, 69.480],
+  ["M9", 241.380, 73.480],
+  ["M9", 241.380, 111.480],
+  ["M9", 241.380, 115.480],
+  ["M9", 241.380, 119.480],
+  ["M9", 241.380, 123.480],
+  ["M9", 241.380, 161.480],
+  ["M9", 241.380, 165.480],
+  ["M9", 241.380, 169.480],
+  ["M9", 241.380, 173.480],
+  ["M9", 241.380, 211.480],
+  ["M9", 241.380, 215.480],
+  ["M9", 241.380, 219.480],
+  ["M9", 241.380, 223.480],
+  ["M9", 241.380, 261.480],
+  ["M9", 241.380, 265.480],
+  ["M9", 241.380, 269.480],
+  ["M9", 241.380, 273.480],
+  ["M9", 284.580, 36.480],
+  ["M9", 284.580, 40.480],
+  ["M9", 284.580, 44.480],
+  ["M9", 284.580, 48.480],
+  ["M9", 284.580, 86.480],
+  ["M9", 284.580, 90.480],
+  ["M9", 284.580, 94.480],
+  ["M9", 284.580, 98.480],
+  ["M9", 284.580, 136.480],
+  ["M9", 284.580, 140.480],
+  ["M9", 284.580, 144.480],
+  ["M9", 284.580, 148.480],
+  ["M9", 284.580, 186.480],
+  ["M9", 284.580, 190.480],
+  ["M9", 284.580, 194.480],
+  ["M9", 284.580, 198.480],
+  ["M9", 284.580, 236.480],
+  ["M9", 284.580, 240.480],
+  ["M9", 284.580, 244.480],
+  ["M9", 284.580, 248.480],
+  ["M9", 284.580, 286.480],
+  ["M9", 284.580, 290.480],
+  ["M9", 284.580, 294.480],
+  ["M9", 284.580, 298.480]
 ]

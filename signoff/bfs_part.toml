@@ -31,33 +31,52 @@ reason = "bit 6 of a vertex offset selects the bank, and each lane owns one bank
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.450]
-output_ns = [0.0, 0.450]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
+name = "lq_*"
+modes = ["func"]
+input_ns = [0.0, 0.430]
+output_ns = [0.0, 0.740]
+
+[[timing.port]]
+name = "lr_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "bq_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "br_*"
+modes = ["func"]
+output_ns = [0.0, 0.580]
+
+[[timing.port]]
 name = "ef_*"
 modes = ["func"]
-input_ns = [0.0, 0.550]
-output_ns = [0.0, 0.500]
+input_ns = [0.0, 0.310]
+output_ns = [0.0, 0.720]
 
 [[timing.port]]
 name = "pw_*"
 modes = ["func"]
-input_ns = [0.0, 0.550]
-output_ns = [0.0, 0.500]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.530]
 
 [[timing.port]]
 name = "lc_*"
 modes = ["func"]
-input_ns = [0.0, 0.550]
-output_ns = [0.0, 0.500]
+input_ns = [0.0, 0.370]
+output_ns = [0.0, 0.440]
 
 [[timing.port]]
 name = "pc_*"
 modes = ["func"]
-output_ns = [0.0, 0.500]
+output_ns = [0.0, 0.530]
 
 [[timing.port]]
 name = "rst_n"
@@ -77,7 +96,64 @@ output_ns = [0.0, 0.500]
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 0.450]
-output_ns = [0.0, 0.450]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+[[timing.port]]
+name = "lq_*"
+modes = ["shift"]
+input_ns = [0.0, 0.430]
+output_ns = [0.0, 0.740]
+
+[[timing.port]]
+name = "lr_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "bq_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "br_*"
+modes = ["shift"]
+output_ns = [0.0, 0.580]
+
+[[timing.port]]
+name = "ef_*"
+modes = ["shift"]
+input_ns = [0.0, 0.310]
+output_ns = [0.0, 0.720]
+
+[[timing.port]]
+name = "pw_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = "lc_*"
+modes = ["shift"]
+input_ns = [0.0, 0.370]
+output_ns = [0.0, 0.440]
+
+[[timing.port]]
+name = "pc_*"
+modes = ["shift"]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 0.500]

@@ -74,9 +74,12 @@ report_worst_slack -min
 # REPAIR
 # Repaired and moved cells are routed again incrementally. Hold is repaired with the scan enable and
 # the test mode free, so that shift paths are repaired too.
+# The first routed top read 44 ps worse setup after extraction than here, and its long nets from the
+# fetcher pipeline to the partitions reached 438 ps of slew where this estimate gave 325. Repair
+# therefore works to a 40 ps setup margin and a 30% slew margin, and splits nets over 150 um.
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100
+repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 150
+repair_timing -setup -setup_margin 40 -repair_tns 100
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -20,7 +20,9 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# The stacks from the rails to the M7 straps take the same 78 nm V6 pitch as the partitions' pins,
+# since the default arrays broke the V6 spacing rule in the first top's GDS
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 
 # Default via arrays break the cut spacing between M8 and M9 straps, so the cuts are spread

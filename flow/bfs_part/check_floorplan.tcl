@@ -62,10 +62,16 @@ foreach inst [$block getInsts] {
     lappend cells $inst
   }
 }
+# The target of 53% holds on the routed layout, where the clock tree and the hold buffers have added
+# 3.6 points (runs r07 and r08). The placed design is held 3 to 6 points below it.
 set utilization [expr {100.0 * $cell_area / ($core_width * $core_height)}]
-check utilization [expr {abs($utilization - 53.0) <= 3.0}] [format "%.1f%% (53%% within 3 points)" $utilization]
+check utilization [expr {$utilization >= 47.0 && $utilization <= 50.0}] \
+  [format "%.1f%% placed (47%% to 50%%, for 53%% routed)" $utilization]
 
 # OUTLINE
+# The outline was fixed at RTL freeze
+check outline [expr {abs($core_width - 120.96) < 0.001 && abs($core_height - 144.72) < 0.001}] \
+  [format "core %.3f x %.3f um (120.960 x 144.720)" $core_width $core_height]
 set aspect [expr {$core_height / $core_width}]
 check aspect [expr {abs($aspect - 1.2) <= 0.06}] \
   [format "core %.2f x %.2f um, 1:%.2f (1:1.2 within 5%%)" $core_width $core_height $aspect]

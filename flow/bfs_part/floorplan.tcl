@@ -12,13 +12,14 @@ link_design bfs_part
 read_sdc constraints/bfs_part_func.sdc
 
 # OUTLINE
-# The core holds the placed cells, taps and SRAMs at 53% with an aspect of 1:1.2. The first placement
-# with LOOKUPS = 8 filled 49.4% of a 120.96 x 144.72 um core, so the core shrinks to about 16,300 um2.
+# The core holds the final cells, taps and SRAMs at 53% with an aspect of 1:1.2. The clock tree and the
+# hold buffers raised a core of 115.776 x 140.4 um from 53.2% at placement to 56.8% on the routed
+# layout, so the core grows to 120.96 x 144.72 um, for about 53% on the final layout.
 # Die edges sit on 1.728 um in x and 2.16 um in y, common multiples of the site, the row and the M1 to
 # M5 track pitches. The core edges keep half of that in x and all of it in y, so that they fall on the
 # same grids.
-set die_width  117.504
-set die_height 144.72
+set die_width  122.688
+set die_height 149.04
 set margin_x   0.864
 set margin_y   2.16
 initialize_floorplan -site asap7sc7p5t \

@@ -23,10 +23,12 @@ report_worst_slack -min -digits 1
 
 # HOLD BY THRESHOLD
 # Extracted wires read a few picoseconds apart from the global-route estimate that hold repair used. A
-# path that ends under 5 ps of hold slack is slowed by moving one of its cells from LVT or SLVT to RVT.
+# path that ends under 15 ps of hold slack is slowed by moving one of its cells from LVT or SLVT to RVT.
 # The three thresholds share each cell's layout apart from the implant, so the routing stands. The
 # cell nearest the endpoint goes first, and only where setup keeps 40 ps through it at SS.
-set margin 5.0
+# The margin covers flat timing, where the partition's clock pin is driven by the top's trunk: the
+# worst SRAM data path, at least +5.6 ps alone, read -4.3 ps at FF across both levels.
+set margin 15.0
 set setup_floor 40.0
 set swaps {}
 for {set pass 0} {$pass < 6} {incr pass} {
@@ -65,6 +67,10 @@ for {set pass 0} {$pass < 6} {incr pass} {
   dict for {inst master} $chosen {
     $inst swapMaster [$db findMaster $master]
     lappend swaps [list [$inst getName] $master]
+  }
+  # A swapped cell's pins lose their annotation, so the extracted wires are read again
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/7_route.spef
   }
   puts "hold pass $pass: [llength $paths] endpoints under $margin ps, [dict size $chosen] cells moved to RVT"
   if {[dict size $chosen] == 0} {

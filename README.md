@@ -7,61 +7,68 @@ built in ASAP7 at 1.0 GHz from four mirrored copies of one hardened partition, `
 six 256x64 SRAMs), around a spine that holds a 9x9 lookup crossbar, the NoC, fetcher and writeback
 ports, the AHB-Lite registers and level control.
 
-![Placed top level, run r05](runs/r05_bfs_engine_place.png)
+![Routed top level, run r10](runs/r10_bfs_engine_final.png)
 
-The specification is in [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc/interface.rst), and the
-review of the plan in [doc/design_review.rst](doc/design_review.rst).
+The specification is in [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc/interface.rst), the
+review of the plan in [doc/design_review.rst](doc/design_review.rst), and the notes for chip
+integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The partition is routed. Its first full sign-off run (r07) failed on a 2 ps hold miss at FF and on six
-constant outputs. After the fixes a second full run ended SIGNOFF OPEN, with setup +27.8 ps at SS,
-hold +2.6 ps at FF, insertion delay 302 ps, skew 39.5 ps and IR drop 0.49%, and only the record of
-its figures in runs/signoff.csv still missing. That run is recorded here from its report, not yet in a
-runs record of its own. The top is placed, and its
-clock trunk and routing stages exist but have not finished a run. The design is not signed off, and RTL
-is not frozen yet.
+The design is not signed off. The RTL is frozen, with the partition's outline fixed at 122.688 x
+149.040 um and the top's at 295.488 x 309.960 um. At that outline the partition passes its full
+sign-off (`SIGNOFF PASS`, run r11). The top has been routed and signed off only at the earlier
+partition outline (r10), where it ends `SIGNOFF OPEN` on three misses: setup at SS on the crossbar
+request, slew on the long nets from the fetcher pipeline, and V6 cut spacing in its grid. The scripts
+now carry a fix for each, which the next build of the top at the frozen outline takes. Flat timing
+across both levels misses setup by 33 ps. Every miss stands in `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| neighbor tests per 1000 cycles, local parents | 7920 or more | 8000 | bench `workload`, RTL |
-| neighbor tests per 1000 cycles, uniform parents | reported only | 5248 | bench `uniform`, RTL |
-| lookup round trip, worst lane to bank | 8 cycles or less | 7 | bench `latency`, RTL |
-| mutants caught, engine / partition draw | 26 of 30, 14 of 20 control | 28 and 19 / 28 and 18 | CI |
-| line and branch coverage | 90% | 99.5% and 99.5% (engine), 99.4% and 99.4% (partition) | CI |
-| setup at SS, partition | met | +40.1 ps, extracted | r07 |
-| hold at FF, partition | met | -2.0 ps in r07, +2.6 ps after the fixes | r07 and its re-run |
-| setup at SS, top, placed | met | +3.7 ps, ideal clock | r05 |
-| partition insertion delay at SS | 380 ps (share of 600) | 344.5 ps worst register | r06 |
-| partition skew at SS | 100 ps across the hierarchy | 26.4 ps among registers | r06 |
-| partition IR drop | 0.6% | 0.49% | r07 |
-| partition DRC and LVS | clean | clean | r07 |
-| partition utilization | 53% | 53.2% placed, 56.8% final, missed | r03, r07 |
-| partition aspect | about 1:1.2 | 1:1.21 (core 115.78 x 140.40 um) | r03 |
-| partition cells, placed (estimate) | 24,000 | 26,869 final | r07 |
-| top's own cells, placed (estimate) | 15,000 | 31,119, missed | r05 |
-| SLVT share | 35% or less | 10.3% (partition), 9.3% (top) | r03, r05 |
-| channels between partitions | 12 um or less | 11.88 um | r05 |
-| insertion delay and skew across the hierarchy | 600 ps, 100 ps | not run (no top tree) | |
-| top IR drop | 2.4% | not run | |
+| neighbor tests per 1000 cycles, local parents | 7920 or more | 8000 | bench `workload`, RTL, r11 |
+| neighbor tests per 1000 cycles, uniform parents | reported only | 5248 | bench `uniform`, RTL, r11 |
+| lookup round trip, worst lane to bank | 8 cycles or less | 7 | bench `latency`, RTL, r11 |
+| mutants caught, partition draw / engine draw | 85% of 30, 70% of 20 control | 93% and 90% / 93% and 95% | r11, r10 |
+| line and branch coverage | 90% | 99.4% and 99.4% (partition), 99.5% and 99.5% (engine) | r11, r10, CI |
+| partition setup at SS, hold at FF | met | +15.8 ps, +8.0 ps | r11 |
+| partition insertion delay and skew at SS | 380 ps share, 100 ps | 296.0 ps mean, 33.2 ps | r11 |
+| partition IR drop | 0.6% share | 0.32% (estimate) | r11 |
+| partition DRC and LVS | clean | clean | r11 |
+| partition utilization | 53% | 52.8% routed | r11 |
+| partition aspect | about 1:1.2 | 1:1.20 (core 120.96 x 144.72 um) | r11 |
+| top setup at SS, hold at FF | met | -25.2 ps (11 endpoints), +4.9 ps, missed | r10 |
+| top slew | 320 ps | 438 ps on 189 pins, missed | r10 |
+| top DRC and LVS | clean | 26,822 V6 spacing markers, missed; LVS clean | r10 |
+| top IR drop | 2.4% share | 2.06% (estimate) | r10 |
+| clock at the partition pins, SS | 180 ps share | 175.7 to 178.4 ps | r10 |
+| insertion delay across the hierarchy | 600 ps | 493.6 ps SS, 383.4 ps TT, 324.0 ps FF | r10, own check |
+| skew across the hierarchy | 100 ps | 60.0 ps SS, 54.8 ps TT, 54.6 ps FF | r10, own check |
+| flat timing, setup and hold, both modes | met | func SS setup -33.1 ps, missed; the rest met | r10, own check |
+| scan shift through every chain | passes | 4 chains (partition), 21 chains (top) | r10, own check |
+| control outputs known after reset | passes | passes | own check |
+| SLVT share | 35% or less | 10.2% (partition), 12.7% (top), 10.8% overall | r11, r10 |
+| channels between partitions | 12 um or less | 11.88 um | r10 |
+| partition cells, placed (estimate) | 24,000 | 26,999 | r11 |
+| top's own cells, placed (estimate) | 15,000 | 34,398, missed | r10 |
+| cells of all levels | about 110,000 | 117,651 | r10 |
 
-Placement figures come from commit 440c5a5 (runs r03 and r05). The partition's back end (r06, r07)
-ran on the RTL of that commit with the stages committed in f11961a, bench, coverage and mutant figures
-come from the RTL and bench of commit c11baee, and each run is recorded in [runs/](runs/runs.rst).
-Slack on SRAM paths rests on the typical-only SRAM view and is an estimate.
-
-The partition's utilization target holds at placement, but the tree and hold buffers raise it to 56.8%
-on the final layout. The estimate of 24,000 cells includes those buffers, so the outline is to be
-enlarged for 53% on the final layout when RTL is frozen.
+Run r10 was made with the top's scripts of commit 41b0e8f on the partition of run r08 (outline 117.504
+x 144.720 um, first port budgets). Run r11 and the freeze come from the commit that adds them. The
+records are in [runs/](runs/runs.rst). Slack on SRAM paths, power and IR drop rest on the SRAM's
+typical-only view and are estimates. The top's own slack times the partitions by their Liberty views;
+flat timing reads both levels' netlists and SPEF.
 
 The locked limits give 48,000 planned cells for `bfs_part` and 30,000 for `bfs_engine`, twice the
 specification's estimates of 24,000 and 15,000. The sign-off size check is held to the locked figures,
-and the table above compares against the specification's.
+and the table above compares against the specification's. The top's own cell count, double its
+estimate, is reported and not cut: the request windows and the response crossbar alone are 14,600
+cells at synthesis.
 
 ## Tools
 
-The project needs the installed `signoff` command (the sign-off), OpenROAD, OpenROAD-flow-scripts in
-`$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, Verilator and KLayout. Only `SIGNOFF PASS`
+The project needs the installed `signoff` command (the sign-off), OpenROAD and OpenSTA,
+OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, Verilator,
+Icarus Verilog and KLayout. Only `SIGNOFF PASS`
 from `signoff` counts as signed off.
 
 ## Use
@@ -70,6 +77,9 @@ from `signoff` counts as signed off.
 make ci            # the test command: lock, design and bench at both levels, partition placement and checks
 make place-part    # partition through placement, under build/bfs_part
 make place-engine  # top through placement, under build/bfs_engine
+make signoff       # both levels to GDS, the sign-off at both levels and the own checks (hours)
+make checks        # the own checks on the routed levels: scan shift, insertion and skew, flat
+                   # timing, floorplan targets, four-state reset
 ```
 
 `build/` may be a link to a cache folder. Stages rerun when the content of their committed inputs
