@@ -31,14 +31,14 @@ R8    frst_n during a register write cleared the held    medium    held address,
       address and data after the clk side caught the               and load only at launch
       request, writing zero to address 0
 R9    The top's IR-drop share failed with bumps fed at   high      0.6% in the partition, 2.4% at the top, bumps       ``signoff ir``: partition
-      points                                                       modelled as 16 um pads, a row over each macro       0.49% in r07, top not run
-                                                                   column
+      points                                                       modelled as 16 um pads, a row over each macro       0.32% in r11, top 2.06%
+                                                                   column                                              in r10
 R10   A 16 um macro channel filled to 65-75% with        high      a 28 um channel; the visited summaries placed       partition floorplan and
       summaries, hold buffers and taps                             with the scanners                                   placement runs
 R11   Cells counted at synthesis, but the estimate is    medium    estimates are placed cells; count at synthesis      cell counts in the runs
       as placed                                                    and placement, then set LOOKUPS                     record
 R12   600 ps insertion delay not split between levels    medium    180 ps top, 380 ps partition, 40 ps margin, trees   insertion-delay script
-                                                                   at M5 resistance with large buffers                 (not run yet)
+                                                                   at M5 resistance with large buffers                 493.6 ps at SS in r10
 R13   North and east pins exceed one layer               medium    two layers per edge (M5/M7 north, M4/M6 east)       top floorplan run
 S1    Two engines used one tag toward one engine, and    high      ``noc_req_i`` is granted strictly in arrival        ``remote``
       the window let the second request pass the                   order, so the fixed bank latency keeps responses
