@@ -259,7 +259,7 @@ estimate.
 RTL freeze
 ----------
 
-The RTL is frozen as it stands since commit 1d11495. The runs that followed (r07 to r11) called for no
+The RTL is frozen as it stands since commit 1d11495. The runs that followed (r07 to r12) called for no
 change to it. Their misses came from the flow and the constraints: names and supply ties of the clock
 trunk, a port net named like its port, the grid's V6 cut pitch, repair margins and the port budgets,
 each fixed in the scripts.
@@ -270,7 +270,8 @@ The outlines are fixed with the freeze:
 level       die, um                   area, um2    utilization
 ==========  ========================  ===========  ==========================================
 bfs_part    122.688 x 149.040         18,285       49.4% placed, 52.8% routed (r11)
-bfs_engine  295.488 x 309.960         91,589       four partitions, 11.88 um channels,
+bfs_engine  295.488 x 309.960         91,589       86.7% routed, partitions counted as
+                                                   macros (r12); 11.88 um channels,
                                                    50.112 um spine
 ==========  ========================  ===========  ==========================================
 

@@ -32,11 +32,14 @@ r10    bfs_engine  names and supplies,      sign-off   -25.2   -107    +4.9 at  
                    threshold ECO                                       FF                     V6
 r11    bfs_part    frozen outline, revised  sign-off   +15.8   0       +8.0 at  0             0      26,999         122.688 x 149.040,
                    budgets, 15 ps hold                                 FF                                           52.8% utilization
+r12    bfs_engine  frozen outline, r11      sign-off   +0.0    0       +3.9 at  0             0      34,782 own     295.488 x 309.960
+                   views, grid and repair                              FF
+                   fixes
 =====  ==========  =======================  =========  ======  ======  =======  ============  =====  =============  ==========================
 
 Placed cells leave out taps and fill. The records are in :doc:`r01_r03_partition`,
 :doc:`r04_r05_engine`, :doc:`r06_partition_route`, :doc:`r07_partition_signoff`,
-:doc:`r08_partition_signoff_pass`, :doc:`r09_engine_route`, :doc:`r10_engine_signoff` and
-:doc:`r11_partition_freeze`. The DRC column of r06 counts the router's own markers, and the later ones
+:doc:`r08_partition_signoff_pass`, :doc:`r09_engine_route`, :doc:`r10_engine_signoff`,
+:doc:`r11_partition_freeze` and :doc:`r12_engine_freeze`. The DRC column of r06 counts the router's own markers, and the later ones
 the sign-off deck's. From r06 on, the hold column and the top's overflow and DRC columns are measured;
 the note at the head of this table holds for r01 to r05.

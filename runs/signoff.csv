@@ -2,19 +2,19 @@ name,figure,value
 bfs_engine,bench_lookup_rt_cycles,7
 bfs_engine,bench_tests_per_kcycle,8000
 bfs_engine,bench_tests_per_kcycle_uniform,5248
-bfs_engine,cell_area_um2,5010.97
-bfs_engine,core_area_um2,84650.3
-bfs_engine,die_area_um2,85912.4
+bfs_engine,cell_area_um2,5090.02
+bfs_engine,core_area_um2,90286.4
+bfs_engine,die_area_um2,91589.5
 bfs_engine,excepted_endpoints,1040
 bfs_engine,exceptions,20
-bfs_engine,hold_slack_ns,0.004932
+bfs_engine,hold_slack_ns,0.003923
 bfs_engine,max_delays_ns,3
 bfs_engine,period_ns,1
-bfs_engine,power_mw,177.573
-bfs_engine,setup_slack_ns,-0.025206
+bfs_engine,power_mw,177.233
+bfs_engine,setup_slack_ns,1.6e-05
 bfs_engine,synth_cells,30529
 bfs_engine,timed_endpoints,24094
-bfs_engine,wire_length_um,435814
+bfs_engine,wire_length_um,451855
 bfs_part,bench_lookup_rt_cycles,7
 bfs_part,bench_tests_per_kcycle,8000
 bfs_part,bench_tests_per_kcycle_uniform,5248
