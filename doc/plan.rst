@@ -276,3 +276,22 @@ bfs_engine  295.488 x 309.960         91,589       86.7% routed, partitions coun
 ==========  ========================  ===========  ==========================================
 
 The partition's core is 120.960 x 144.720 um, an aspect of 1:1.20.
+
+Changes after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+One change to the spine's RTL was made after the freeze, and the partition's RTL is unchanged.
+
+* ``bfs_fifo`` (the NoC port's response-out queue) writes the body entry at the write pointer on every
+  push, and counts it only when the push goes to the body. Before, the entry's enable waited for the
+  decision between the body and the output register, which depends on ``noc_rsp_o_ready``. Flat timing
+  of r11 with r12 then missed setup by 16.9 ps at SS from that port to the entries' clock-gate enables,
+  because a port budget of 550 ps counts from the flops' mean clock arrival while a gate checks its
+  enable against its own clock pin, about 175 ps earlier::
+
+    Startpoint: noc_rsp_o_ready (input port clocked by clk)
+    Endpoint: u_noc_port.u_rsp_queue.g_entry[6].u_entry.u_clock_gate.u_icg
+          -16.9   slack (VIOLATED)
+
+  An entry beyond the count holds no data, so the extra write changes nothing at the ports. The
+  output register still takes its enable from the ready, as a queue's head must.

@@ -28,6 +28,7 @@ module bfs_fifo #(
   logic             to_body;
   logic             from_body;
   logic             head_load;
+  logic [WIDTH-1:0] head_next;
 
   assign pop        = out_valid & out_ready;
   assign head_open  = ~out_valid | pop;
@@ -46,24 +47,32 @@ module bfs_fifo #(
     end
   end
 
+  // The head's clock gate opens whenever a word waits or arrives, and the ready only chooses between
+  // that word and the held one. The port's ready then ends at flops and not at the gate, whose clock
+  // runs ahead of theirs.
+  assign head_next = from_body ? body[read_ptr] : push_data;
+
   bfs_gated_reg #(
     .WIDTH (WIDTH)
   ) u_head (
     .clk     (clk),
     .scan_en (scan_en),
-    .en      (head_load),
-    .d       (from_body ? body[read_ptr] : push_data),
+    .en      (push | ~body_empty),
+    .d       (head_open ? head_next : out_data),
     .q       (out_data)
   );
 
   // BODY
+  // Every push writes the entry at the write pointer, and only a push to the body counts it. An entry
+  // past the count holds nothing, so the extra write is harmless, and it keeps out_ready away from the
+  // entries' clock gates, whose enables would otherwise meet the gates' early clock.
   for (genvar i = 0; i < BODY; i++) begin : g_entry
     bfs_gated_reg #(
       .WIDTH (WIDTH)
     ) u_entry (
       .clk     (clk),
       .scan_en (scan_en),
-      .en      (to_body && write_ptr == PTR_W'(i)),
+      .en      (push && write_ptr == PTR_W'(i)),
       .d       (push_data),
       .q       (body[i])
     );
