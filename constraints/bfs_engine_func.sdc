@@ -20,7 +20,13 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The engine's timing views take an input slew in place of the driver, because write_timing_model
+# would count the driver's delay into every arc.
+if {[info exists ::timing_view]} {
+  set_input_transition 40 [all_inputs]
+} else {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # CROSSING BETWEEN CLK AND FCLK

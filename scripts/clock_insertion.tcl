@@ -86,10 +86,11 @@ dict for {name pin} $sinks {
 set skew [expr {$mean_high - $mean_low}]
 
 # REPORT
-puts [format "%-10s %6s %12s %12s %12s" level pins "late max" "mean min" "mean max"]
+# Each copy's skew is taken among its own pins, and the hierarchy's over every pin
+puts [format "%-10s %6s %12s %12s %12s %12s" level pins "late max" "mean min" "mean max" "skew"]
 foreach level [lsort [dict keys $levels]] {
   lassign [dict get $levels $level] low high worst count
-  puts [format "%-10s %6d %9.1f ps %9.1f ps %9.1f ps" $level $count $worst $low $high]
+  puts [format "%-10s %6d %9.1f ps %9.1f ps %9.1f ps %9.1f ps" $level $count $worst $low $high [expr {$high - $low}]]
 }
 puts [format "insertion %.1f ps at %s" $latest $latest_pin]
 puts [format "skew %.1f ps between %s and %s" $skew $low_pin $high_pin]

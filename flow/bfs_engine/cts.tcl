@@ -108,11 +108,28 @@ foreach inst $trunk {
 # Every net below a clock gate is named, because the builder otherwise leaves it unbuffered.
 set gated {}
 set gated_flops {}
+set gate_flops {}
 foreach pin $gates {
-  set net [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm GCLK] getNet]
+  set gate [get_cells -of_objects $pin]
+  set net [[[sta::sta_to_db_inst $gate] findITerm GCLK] getNet]
   lappend gated [$net getName]
-  set output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
-  lappend gated_flops {*}[get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+  set output [get_pins -of_objects $gate -filter "direction == output"]
+  set sinks [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+  lappend gated_flops {*}$sinks
+  dict set gate_flops [get_full_name $gate] $sinks
+}
+
+# GATE SIZES
+# The RTL's gates are the smallest ICG. In r12 one of them drove its branch's root 120 ps slowly and
+# clocked its flops 70 ps after the others, so a gate takes a size by the flops behind it. The larger
+# ones have the same input pins and setup.
+dict for {gate sinks} $gate_flops {
+  set count [llength $sinks]
+  if {$count > 48} {
+    replace_cell [get_cells $gate] ICGx3_ASAP7_75t_R
+  } elseif {$count > 16} {
+    replace_cell [get_cells $gate] ICGx2_ASAP7_75t_R
+  }
 }
 clock_tree_synthesis -clk_nets [join [concat clk_flops clk_gates $gated fclk] " "] \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L \
@@ -120,15 +137,46 @@ clock_tree_synthesis -clk_nets [join [concat clk_flops clk_gates $gated fclk] " 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+source flow/bfs_engine/clocks.tcl
+set delay_cell BUFx4_ASAP7_75t_L
+
+# GATED BRANCHES
+# The builder makes each gate's tree alone and does not balance one against another, so a gate whose
+# flops are spread gets a deeper tree. Every gate whose flops are clocked earlier than the latest
+# gate's by more than half a stage gets delay buffers ahead of its clock pin, one stage a buffer.
+set gate_means {}
+dict for {gate sinks} $gate_flops {
+  dict set gate_means $gate [mean_arrival $sinks slow]
+}
+set latest [tcl::mathfunc::max {*}[dict values $gate_means]]
+set stage 24.0
+set padded 0
+dict for {gate mean} $gate_means {
+  set count [expr {int(round(($latest - $mean) / $stage))}]
+  set inst [sta::sta_to_db_inst [get_cells $gate]]
+  lassign [$inst getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set feed [get_full_name [get_nets -of_objects [get_pins $gate/CLK]]]
+    set name [string map {. _ [ _ ] _} $gate]_delay_$index
+    insert_buffer -buffer_cell $delay_cell -net $feed -load_pins [get_pins $gate/CLK] \
+      -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + ($index + 1) * 0.27}]] \
+      -buffer_name $name -net_name $name
+    incr padded
+  }
+}
+estimate_parasitics -placement
+set means [lmap {gate sinks} $gate_flops {mean_arrival $sinks slow}]
+puts [format "gated branches: %d delay buffers, gate means %.1f to %.1f ps, before %.1f to %.1f ps" $padded \
+  [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] \
+  [tcl::mathfunc::min {*}[dict values $gate_means]] $latest]
+
 # BALANCE
 # The spine's flops are clocked together with the partitions' own flops: at the copies' clock pins plus
 # the partition's insertion delay at the slow corner. Each root is delayed by a chain of buffers
 # ahead of it until the mean arrival at its flops comes as near that time as the stages allow.
-source flow/bfs_engine/clocks.tcl
 set part_pins [dict values $partitions]
 set target [expr {[mean_arrival $part_pins slow] + [partition_insertion slow]}]
 
-set delay_cell BUFx4_ASAP7_75t_L
 proc delay_stage {root count} {
   set inst [$::block findInst $root]
   lassign [$inst getLocation] x y

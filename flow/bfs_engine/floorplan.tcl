@@ -72,13 +72,18 @@ make_rows -site asap7sc7p5t \
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 1.08 -halo_width_y 0.54
 
-# CLOCK CHANNEL
-# The western channel is kept for the clock trunk's buffers. The blockage is soft, so it keeps the
-# global placer out, while legalization and the clock tree stage may still put cells there. A hard
-# one would also fail the taps inside it.
-set blockage [odb::dbBlockage_create $block 0 [ord::microns_to_dbu $part_height] \
-  [ord::microns_to_dbu $part_width] [ord::microns_to_dbu $north_y]]
-$blockage setSoft
+# CHANNELS
+# The western channel is kept for the clock trunk's buffers, and the eastern one for the NoC wires and
+# their repeaters. The blockages are soft, so they keep the global placer out, while legalization,
+# repair and the clock tree stage may still put cells there. A hard one would also fail the taps inside.
+# Without the eastern one, r12 spread the NoC port's registers along the channel, out to 109 um from
+# the spine, and clocked them up to 56 ps late through the leaves that followed them.
+foreach west {0 1} {
+  set left [expr {$west ? 0 : $east_x}]
+  set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $left] [ord::microns_to_dbu $part_height] \
+    [ord::microns_to_dbu [expr {$left + $part_width}]] [ord::microns_to_dbu $north_y]]
+  $blockage setSoft
+}
 
 # ROUTING LAYERS
 # Signals route on M2 to M7, and only M7 passes over the partitions. The abstract obstructs only
@@ -154,9 +159,7 @@ proc place_edge_pins {names edge low high layers} {
 proc ports {patterns} {
   set names {}
   foreach pattern $patterns {
-    foreach port [lsort -dictionary [get_ports $pattern]] {
-      lappend names [get_full_name $port]
-    }
+    lappend names {*}[lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]]
   }
   return $names
 }

@@ -4,6 +4,11 @@ read_db $build/6_cts.odb
 set clock_tree_built 1
 read_sdc $::env(ENGINE_SDC)
 source $platform/setRC.tcl
+
+# The routed r12 top extracted 1.28 times this estimate's wire capacitance on the response nets over
+# 10 fF, which run on M7 through the spine beside the rest of the crossbar, and 1.05 times on other
+# nets. Its repair left 20 of them over the slew limit, so M7 is estimated 35% heavier here.
+set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 0.1985
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 
 # The hold buffers are let through the platform's bar on the small xp cells. Each gives several times

@@ -16,6 +16,40 @@ source flow/bfs_engine/stitch.tcl
 repair_tie_fanout -separation 1 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
 repair_tie_fanout -separation 1 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 buffer_ports
+
+# PORT BUFFERS
+# Every port's net should end at one buffer beside its pin. The timing-driven placer keeps repeaters of
+# its own, and buffer_ports leaves a port alone whose net already ends at one. In r13 such repeaters
+# stood at the spine, 114 um across the eastern channel from their NoC pins, and timing repair
+# removed other port buffers too. A port's only buffer is therefore moved to its pin, and the short net
+# between them is held, so that repair can size the buffer but neither move its input nor remove it.
+# Ports under case analysis get no buffer, and their nets are left to the repair below.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set moved 0
+set held 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[$bterm getName] in {clk fclk} || [llength $iterms] != 1} {
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {max([$die xMin] + 2000, min([$die xMax] - 3000, ([$pin xMin] + [$pin xMax]) / 2))}]
+  set y [expr {max([$die yMin] + 2000, min([$die yMax] - 3000, ([$pin yMin] + [$pin yMax]) / 2))}]
+  lassign [$inst getLocation] inst_x inst_y
+  if {abs($inst_x - $x) + abs($inst_y - $y) > 10000} {
+    $inst setLocation $x $y
+    incr moved
+  }
+  $net setDoNotTouch 1
+  incr held
+}
+puts "port buffers: $moved moved to their pins, $held port nets held"
 estimate_parasitics -placement
 
 # repair_design leaves nets under case analysis alone, so the scan enable would reach its thousands

@@ -1,5 +1,6 @@
 set build $::env(PART_BUILD)
-read_db $build/5_place.odb
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "place"}]
+read_db $build/[dict get {place 5_place final final} $stage].odb
 
 # The GUI draws the picture, which a batch session opens and leaves again with gui::show. Routing
 # layers are hidden, since the supply straps cover the block, and each unit's cells are highlighted.
@@ -23,4 +24,4 @@ proc draw_units {image} {
   }
   save_image -width 400 $image
 }
-gui::show "draw_units [file normalize $build/bfs_part_place.png]" false
+gui::show "draw_units [file normalize $build/bfs_part_$stage.png]" false
