@@ -71,8 +71,13 @@ $(PART_BUILD)/bfs_part_typical.lib : $(PART_BUILD)/$(PART_ABSTRACT).odb $(PART_B
 $(PART_BUILD)/bfs_part_place.png: $(PART_BUILD)/5_place.odb $(PART_BUILD)/stamps/bfs_part_place_png.sha
 	$(PART_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) $(PART_FLOW)/image.tcl 2>&1 | tee $(PART_LOGS)/5_image.log
 
-.PHONY: image-part
+# The routed partition, drawn in the same way
+$(PART_BUILD)/bfs_part_final.png: $(PART_BUILD)/final.odb $(PART_BUILD)/stamps/bfs_part_place_png.sha
+	$(PART_ENV) IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) $(PART_FLOW)/image.tcl 2>&1 | tee $(PART_LOGS)/9_image.log
+
+.PHONY: image-part image-part-final
 image-part: $(PART_BUILD)/bfs_part_place.png
+image-part-final: $(PART_BUILD)/bfs_part_final.png
 
 # CHECKS
 check-part: $(PART_BUILD)/5_place.odb
@@ -256,14 +261,14 @@ ci-flow:
 # SIGN-OFF
 # Rebuilds every level to GDS from the committed files, then runs the sign-off command at both levels
 # and the project's own checks. It takes hours and runs outside CI. Every part runs, and the target
-# fails at the end if any part failed.
+# fails at the end if any part failed. The runs renew runs/signoff.csv, which is committed with their record.
 .PHONY: signoff
 signoff:
 	$(MAKE) gds-part abstract-part
 	$(MAKE) gds-engine
 	status=0; \
-	signoff run signoff/bfs_part.toml || status=1; \
-	signoff run signoff/bfs_engine.toml || status=1; \
+	signoff run signoff/bfs_part.toml --record || status=1; \
+	signoff run signoff/bfs_engine.toml --record || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 
@@ -271,3 +276,4 @@ signoff:
 include flow/bfs_part/backend.mk
 include flow/bfs_engine/backend.mk
 include scripts/checks.mk
+include scripts/views.mk
