@@ -20,7 +20,7 @@ FLAT_MODES        ?= func shift
 FLAT_CORNERS      ?= SS FF
 RESET_X_RTL       ?= $(sort $(wildcard rtl/*.sv))
 
-CHECKS := check-scan check-insertion check-flat-timing check-floorplan-targets check-reset-x
+CHECKS := check-scan check-insertion check-flat-timing check-floorplan-targets check-reset-x check-netlist-latency
 .PHONY: checks checks-fail $(CHECKS)
 
 # Fails naming the first file of $(1) that is missing
@@ -141,6 +141,18 @@ check-reset-x:
 	$(verdict); \
 	exit $$status
 
+# LOOKUP LATENCY ON BOTH NETLISTS
+# The bench's latency test on the final netlists of both levels, linked together, in zero-delay simulation
+LATENCY_LIMIT ?= 8
+LATENCY_DIR   ?= $(CHECKS_BUILD)/final/latency
+LATENCY_RUN    = PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/netlist_latency.py --limit $(LATENCY_LIMIT) \
+                 --threads $(THREADS)
+
+check-netlist-latency:
+	@$(final_netlists)
+	@$(LATENCY_RUN) --engine-netlist $(CHECKS_BUILD)/final/bfs_engine.v --part-netlist $(CHECKS_BUILD)/final/bfs_part.v \
+	  --work $(LATENCY_DIR)
+
 # FAILING INPUTS
 # Each check is run on a copy of the design broken in one way, and must reject it. The target fails
 # only when a check passes such a copy.
@@ -171,6 +183,15 @@ checks-fail:
 	sed -i "/^ *wb_valid *<= 1'b0;/d" $(BAD_DIR)/rtl/bfs_writeback.sv
 	! cmp -s rtl/bfs_writeback.sv $(BAD_DIR)/rtl/bfs_writeback.sv
 
+	@# A partition netlist whose lane 0 lookup valid output is left open
+	@$(call require,$(PART_FINAL) $(ENGINE_FINAL),the latency check's bad input is a copy of the final netlists)
+	CHECK_ODB=$(PART_FINAL) CHECK_NETLIST=$(BAD_DIR)/bfs_part_final.v $(OPENROAD) scripts/write_netlist.tcl \
+	  > $(BAD_DIR)/bfs_part_final.log 2>&1
+	CHECK_ODB=$(ENGINE_FINAL) CHECK_NETLIST=$(BAD_DIR)/bfs_engine_final.v $(OPENROAD) scripts/write_netlist.tcl \
+	  > $(BAD_DIR)/bfs_engine_final.log 2>&1
+	sed 's/\.Y(lq_valid\[0\]))/.Y())/' $(BAD_DIR)/bfs_part_final.v > $(BAD_DIR)/bfs_part_lookup_open.v
+	! cmp -s $(BAD_DIR)/bfs_part_final.v $(BAD_DIR)/bfs_part_lookup_open.v
+
 	@wrong=""; \
 	echo "== check-scan on a chain cut by a tied scan input"; \
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/scan_shift.py --top bfs_part --chains 4 \
@@ -192,5 +213,8 @@ checks-fail:
 	echo "== check-reset-x on a register without reset"; \
 	$(MAKE) --no-print-directory check-reset-x RESET_X_RTL="$(addprefix $(BAD_DIR)/,$(RESET_X_RTL))" \
 	  RESET_X_DIR=$(BAD_DIR)/reset_x && wrong="$$wrong reset_x"; \
+	echo "== check-netlist-latency on a partition whose lane 0 lookup valid is left open"; \
+	$(LATENCY_RUN) --engine-netlist $(BAD_DIR)/bfs_engine_final.v --part-netlist $(BAD_DIR)/bfs_part_lookup_open.v \
+	  --work $(BAD_DIR)/latency && wrong="$$wrong netlist_latency"; \
 	if [ -n "$$wrong" ]; then echo "FAIL checks passed bad inputs:$$wrong"; exit 1; fi; \
 	echo "PASS every check rejected its bad input"
