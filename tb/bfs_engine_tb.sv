@@ -28,6 +28,7 @@ module bfs_engine_tb;
   localparam int SWEEP_WORDS = 512;        // one request to every word of both banks
   localparam int BURST_HOLD = 60;          // cycles of held cancel ready after each hit of a burst
   localparam int RECENT_BEATS = 4;
+  localparam int GRANT_WAIT = 9;           // nine requesters share a bank round-robin
   localparam logic [63:0] MAGIC = 64'h4345413000000001;
 
   localparam logic [11:0] CMD_ADDR = 12'h000;
@@ -503,6 +504,9 @@ module bfs_engine_tb;
   bit remote_words_unknown;
   bit remote_first_cycle;
   int remote_root_percent;         // requests aimed at the root's word
+  int remote_bank;                 // frontier bank of every request, or -1 for any
+  bit grant_watch;                 // noc_req_i held off no longer than one round of the bank's arbiter
+  int credit_limit;                // credits returned since reset at which the receiver stops, or -1
 
   // EDGE FETCHER
   int ring_record [LANES][RING];
@@ -1084,6 +1088,8 @@ module bfs_engine_tb;
   logic [71:0] rsp_o_was;
   int requests_accepted = 0;
   int responses_checked = 0;
+  int grant_wait = 0;
+  int grant_wait_worst = 0;
   int accepted_while_held = 0;
   logic [7:0] last_request_tag = '0;
   int sweep_wanted = 0;
@@ -1140,6 +1146,8 @@ module bfs_engine_tb;
       end
       if (remote_root_percent > 0 && chance(remote_root_percent))
         next_req_i_vertex[16:6] = 11'(root_id >> 6);
+      if (remote_bank >= 0)
+        {next_req_i_vertex[16:15], next_req_i_vertex[6]} = 3'(remote_bank);
     end
     if (chance(remote_tag_reuse))
       next_req_i_tag = {parity, chance(50) ? last_request_tag[6:0] : 7'h15};
@@ -1192,6 +1200,19 @@ module bfs_engine_tb;
       rsp_o_was_valid = noc_rsp_o_valid;
       rsp_o_was_ready = noc_rsp_o_ready;
       rsp_o_was = {noc_rsp_o_word, noc_rsp_o_tag};
+
+      // With the response port open, the input's oldest request waits for at most one grant of each
+      // other requester, so noc_req_i_ready cannot stay low for longer
+      if (grant_watch && noc_req_i_valid && !noc_req_i_ready) begin
+        grant_wait++;
+        if (grant_wait > grant_wait_worst)
+          grant_wait_worst = grant_wait;
+        if (grant_wait == GRANT_WAIT + 1)
+          fail($sformatf("noc_req_i_ready low for more than %0d cycles with every request on bank %0d and noc_rsp_o_ready high",
+                         GRANT_WAIT, remote_bank));
+      end else begin
+        grant_wait = 0;
+      end
       if (remote_first_cycle && !request_shown) begin
         make_request();
         remote_first_cycle = 0;
@@ -1213,6 +1234,7 @@ module bfs_engine_tb;
   int credit_count;
   int pairs_received;
   int credits_given;
+  int credits_returned;
   bit next_credit;
 
   function automatic void take_pair(logic [63:0] data);
@@ -1251,6 +1273,7 @@ module bfs_engine_tb;
       credit_count = 0;
       pairs_received = 0;
       credits_given = 0;
+      credits_returned = 0;
       next_credit = 0;
     end else begin
       if (wb_valid) begin
@@ -1268,8 +1291,10 @@ module bfs_engine_tb;
       if (wb_credit)
         credits_given++;
       next_credit = 0;
-      if (credit_count > 0 && credit_due[credit_head] <= cycle && !credit_hold) begin
+      if (credit_count > 0 && credit_due[credit_head] <= cycle && !credit_hold
+          && (credit_limit < 0 || credits_returned < credit_limit)) begin
         next_credit = 1;
+        credits_returned++;
         credit_head = (credit_head + 1) % RING;
         credit_count--;
       end
@@ -1663,6 +1688,13 @@ module bfs_engine_tb;
     finish_level(next_level, widest_lane() >= 48);
   endtask
 
+  function automatic bit lanes_finished();
+    for (int lane = 0; lane < LANES; lane++)
+      if (scan_next[lane] != scan_count[lane] || open_lists[lane] != 0)
+        return 0;
+    return lookups_outstanding == 0;
+  endfunction
+
   function automatic int scan_total();
     int total;
     total = 0;
@@ -1790,6 +1822,9 @@ module bfs_engine_tb;
     remote_words_unknown = 0;
     remote_first_cycle = 0;
     remote_root_percent = 0;
+    remote_bank = -1;
+    grant_watch = 0;
+    credit_limit = -1;
     end_hold = 0;
     lookup_hold = 0;
     vertex_hold = 0;
@@ -1872,6 +1907,26 @@ module bfs_engine_tb;
 
   task automatic test_uniform();
     throughput_run("uniform", "tests_per_kcycle_uniform", 0);
+
+    // Level 1 again, with a remote request in every cycle while the lanes load all eight banks. The
+    // requests go to one bank at a time, each bank in turn for 256 cycles.
+    engine_init();
+    remote_bank = 0;
+    remote_rate = 100;
+    remote_enable = 1;
+    grant_watch = 1;
+    fork
+      engine_level(1);
+      while (!engine_quiet) begin
+        repeat (256) @(posedge clk);
+        remote_bank = (remote_bank + 1) % LANES;
+      end
+    join
+    grant_watch = 0;
+    remote_enable = 0;
+    wait_remote_idle();
+    $display("uniform: %0d remote requests, each bank in turn, noc_req_i_ready low for at most %0d cycles",
+             requests_accepted, grant_wait_worst);
   endtask
 
   task automatic test_latency();
@@ -1943,6 +1998,7 @@ module bfs_engine_tb;
 
   task automatic test_levels();
     int busiest;
+    int last_found;
     int base;
     int start;
     quiet_knobs();
@@ -1951,7 +2007,22 @@ module bfs_engine_tb;
     start_resets();
     program_engine();
     engine_init();
+    last_found = 0;
+    for (int next_level = 1; next_level <= case_levels; next_level++)
+      if (expect_found[next_level] > 0)
+        last_found = next_level;
+    if (expect_found[last_found] < CREDITS)
+      fail($sformatf("case levels_local ends with %0d pairs on level %0d, too few to spend the credits",
+                     expect_found[last_found], last_found));
     for (int next_level = 1; next_level <= case_levels; next_level++) begin
+      // The receiver returns only the credits that the last level's pairs need beyond the eight it
+      // holds, so the engine ends the case with no credit left
+      if (next_level == last_found) begin
+        while (credit_count != 0)
+          @(posedge clk);
+        repeat (4) @(posedge clk);
+        credit_limit = credits_returned + expect_found[last_found] - CREDITS;
+      end
       engine_level(next_level);
 
       // Between levels both parities are read, and the dropped responses arrive
@@ -1972,7 +2043,25 @@ module bfs_engine_tb;
       if (expect_found[next_level] > expect_found[busiest])
         busiest = next_level;
     for (int next_level = 1; next_level <= case_levels; next_level++) begin
-      if (next_level != busiest) begin
+      if (next_level == 1) begin
+        // Still without credits, the pairs of level 1 wait in the writeback queue once the lanes are
+        // done, and LEVEL_DONE waits for them
+        fork
+          engine_level(next_level);
+          begin
+            base = pairs_received;
+            wait (level == next_level);
+            while (!lanes_finished())
+              @(posedge clk);
+            repeat (200) @(posedge clk);
+            if (engine_quiet)
+              fail("LEVEL_DONE while pairs waited for credits");
+            if (pairs_received != base)
+              fail($sformatf("%0d pairs left while the receiver held back every credit", pairs_received - base));
+            credit_limit = -1;
+          end
+        join
+      end else if (next_level != busiest) begin
         engine_level(next_level);
       end else begin
         // With credits withheld from a full count, exactly eight pairs leave
@@ -2039,6 +2128,14 @@ module bfs_engine_tb;
     repeat (40) @(posedge clk);
     remote_parity_mode = 0;
     remote_enable = 0;
+    wait_remote_idle();
+
+    // One more level finds nothing. Its next frontier, macro A, still holds the words of level 1 behind
+    // cleared valid bits, and four sweeps read every word of it in every partition as zero.
+    start_level(case_levels + 1);
+    repeat (4)
+      sweep_frontier(1'((case_levels + 2) % 2));
+    finish_level(case_levels + 1, 0);
     wait_remote_idle();
   endtask
 
