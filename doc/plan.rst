@@ -186,7 +186,16 @@ The top is 295.488 x 309.960 um at the frozen partition outline: two partitions 
 the west edge, SW in R0 and NW in MX above it, and the eastern ones flush with the east edge, SE in MY
 and NE in R180. The spine runs the full height. The crossbar and the NoC port sit at its centre, the
 fetcher pipelines at its north end, and writeback, AHB, the registers and level control at its south
-end. A soft placement blockage keeps the western channel free for the clock trunk's buffers.
+end. Soft placement blockages keep the western channel free for the clock trunk's buffers and the
+eastern channel for the NoC wires and their repeaters.
+
+The NoC port's registers sit as a compact group in the spine, near the centre. Its 210 pins are on the
+east edge, so every NoC wire crosses the eastern channel, 123 um from the edge to the spine, and up to
+about 60 um more inside the spine. At the 0.75 ps/um of a buffered wire at SS that is about 140 ps, which
+leaves about 280 ps of the 550 ps budget's 420 ps (after 30 ps of uncertainty) for the port logic and
+a flop's setup. A clock gate checks its enable against its own clock pin, which runs about 160 ps ahead
+of the flops behind it, so no NoC input may reach a gate's enable (see the changes after the freeze).
+The port's pins each have one buffer beside them, which drives the channel wire.
 
 Pins
 ~~~~
@@ -230,6 +239,13 @@ margin                                 40 ps
 The longest path runs about 300 um at the top to the NE copy, 134 um of it over the SW partition, and
 about 250 um inside the partition. Both trees are built with the clock wire set to M5's resistance and
 with large buffers. The skew limit of 100 ps holds across the hierarchy.
+
+The spine's flops and its clock gates hang on two roots at the die centre. The tree builder makes each
+gate's branch on its own and does not balance one branch against another, so a gate whose flops are
+spread gets a deeper branch (r12 clocked one 80 ps after the others). Each gate is sized by the flops
+behind it (ICGx2 above 16, ICGx3 above 48), and every gated branch that is early by more than half a
+buffer stage gets delay buffers ahead of its gate, up to the latest branch. Each root then gets a chain
+of delay buffers that brings its flops' mean arrival to the partitions' flops at SS.
 
 Power
 -----

@@ -35,11 +35,16 @@ r11    bfs_part    frozen outline, revised  sign-off   +15.8   0       +8.0 at  
 r12    bfs_engine  frozen outline, r11      sign-off   +0.0    0       +3.9 at  0             0      34,782 own     295.488 x 309.960
                    views, grid and repair                              FF
                    fixes
+r13    bfs_engine  NoC port placement,      sign-off   +8.0    0       +6.1 at  0             0      35,023 own     295.488 x 309.960
+                   gated branches, port                                FF
+                   buffers, M7 estimate,
+                   queue RTL, hold ECO
 =====  ==========  =======================  =========  ======  ======  =======  ============  =====  =============  ==========================
 
 Placed cells leave out taps and fill. The records are in :doc:`r01_r03_partition`,
 :doc:`r04_r05_engine`, :doc:`r06_partition_route`, :doc:`r07_partition_signoff`,
 :doc:`r08_partition_signoff_pass`, :doc:`r09_engine_route`, :doc:`r10_engine_signoff`,
-:doc:`r11_partition_freeze` and :doc:`r12_engine_freeze`. The DRC column of r06 counts the router's own markers, and the later ones
+:doc:`r11_partition_freeze`, :doc:`r12_engine_freeze` and :doc:`r13_engine_closure`. The DRC column of r06 counts the router's own markers, and the later ones
 the sign-off deck's. From r06 on, the hold column and the top's overflow and DRC columns are measured;
-the note at the head of this table holds for r01 to r05.
+the note at the head of this table holds for r01 to r05. The partition of r11 passed its sign-off again
+with r13, under the locked outline goal.

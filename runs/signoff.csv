@@ -2,19 +2,19 @@ name,figure,value
 bfs_engine,bench_lookup_rt_cycles,7
 bfs_engine,bench_tests_per_kcycle,8000
 bfs_engine,bench_tests_per_kcycle_uniform,5248
-bfs_engine,cell_area_um2,5090.02
+bfs_engine,cell_area_um2,5129.68
 bfs_engine,core_area_um2,90286.4
 bfs_engine,die_area_um2,91589.5
 bfs_engine,excepted_endpoints,1040
 bfs_engine,exceptions,20
-bfs_engine,hold_slack_ns,0.003923
+bfs_engine,hold_slack_ns,0.006128
 bfs_engine,max_delays_ns,3
 bfs_engine,period_ns,1
-bfs_engine,power_mw,177.233
-bfs_engine,setup_slack_ns,1.6e-05
-bfs_engine,synth_cells,30529
+bfs_engine,power_mw,176.897
+bfs_engine,setup_slack_ns,0.008044
+bfs_engine,synth_cells,31003
 bfs_engine,timed_endpoints,24094
-bfs_engine,wire_length_um,451855
+bfs_engine,wire_length_um,454582
 bfs_part,bench_lookup_rt_cycles,7
 bfs_part,bench_tests_per_kcycle,8000
 bfs_part,bench_tests_per_kcycle_uniform,5248

@@ -6,12 +6,13 @@ ENGINE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                $(PART_VIEWS)/bfs_part.lef
 
-.PHONY: cts-engine groute-engine route-engine eco-engine final-engine gds-engine bumps-engine
+.PHONY: cts-engine groute-engine route-engine eco-engine hold-engine final-engine gds-engine bumps-engine
 
 cts-engine:    $(ENGINE_BUILD)/6_cts.odb
 groute-engine: $(ENGINE_BUILD)/7_groute.odb
 route-engine:  $(ENGINE_BUILD)/8_route.odb
 eco-engine:    $(ENGINE_BUILD)/8_eco.odb
+hold-engine:   $(ENGINE_BUILD)/8_hold.odb
 final-engine:  $(ENGINE_BUILD)/final.odb
 gds-engine:    $(ENGINE_BUILD)/final.gds
 
@@ -32,7 +33,11 @@ $(ENGINE_BUILD)/8_named.odb $(ENGINE_BUILD)/8_route.spef &: $(ENGINE_BUILD)/8_ro
 $(ENGINE_BUILD)/8_eco.odb : $(ENGINE_BUILD)/8_named.odb $(ENGINE_BUILD)/8_route.spef $(ENGINE_BUILD)/stamps/8_eco_odb.sha
 	$(ENGINE_ENV) $(OPENROAD) $(ENGINE_FLOW)/eco.tcl 2>&1 | tee $(ENGINE_LOGS)/8_eco.log
 
-$(ENGINE_BUILD)/final.odb $(ENGINE_BUILD)/final.def &: $(ENGINE_BUILD)/8_eco.odb $(ENGINE_BUILD)/stamps/final_odb.sha
+# Hold buffers at the last endpoints under the margin, with only the nets that they cut routed again
+$(ENGINE_BUILD)/8_hold.odb : $(ENGINE_BUILD)/8_eco.odb $(ENGINE_BUILD)/8_route.spef $(ENGINE_BUILD)/stamps/8_hold_odb.sha
+	$(ENGINE_ENV) $(OPENROAD) $(ENGINE_FLOW)/eco_hold.tcl 2>&1 | tee $(ENGINE_LOGS)/8_hold.log
+
+$(ENGINE_BUILD)/final.odb $(ENGINE_BUILD)/final.def &: $(ENGINE_BUILD)/8_hold.odb $(ENGINE_BUILD)/stamps/final_odb.sha
 	$(ENGINE_ENV) $(OPENROAD) $(ENGINE_FLOW)/finish.tcl 2>&1 | tee $(ENGINE_LOGS)/9_finish.log
 
 # The partition's GDS is merged into the top's by cell name
@@ -70,6 +75,11 @@ $(ENGINE_BUILD)/stamps/8_named_odb.sha: FORCE
 $(ENGINE_BUILD)/stamps/8_eco_odb.sha: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(ENGINE_FLOW)/eco.tcl $(ENGINE_FLOW)/corners.tcl $(ENGINE_SDC) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ENGINE_BUILD)/stamps/8_hold_odb.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ENGINE_FLOW)/eco_hold.tcl $(ENGINE_FLOW)/corners.tcl $(ENGINE_SDC) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ENGINE_BUILD)/stamps/final_odb.sha: FORCE

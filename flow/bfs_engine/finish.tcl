@@ -1,6 +1,6 @@
 set build $::env(ENGINE_BUILD)
 source flow/bfs_engine/corners.tcl
-read_db $build/8_eco.odb
+read_db $build/8_hold.odb
 set block [ord::get_db_block]
 file mkdir $build/reports
 

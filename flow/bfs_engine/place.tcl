@@ -20,9 +20,9 @@ buffer_ports
 # PORT BUFFERS
 # Every port's net should end at one buffer beside its pin. The timing-driven placer keeps repeaters of
 # its own, and buffer_ports leaves a port alone whose net already ends at one. In r13 such repeaters
-# stood at the spine, 114 um across the eastern channel from their NoC pins, and timing repair
-# removed other port buffers too. A port's only buffer is therefore moved to its pin, and the short net
-# between them is held, so that repair can size the buffer but neither move its input nor remove it.
+# stood at the spine, 114 um across the eastern channel from their NoC pins. A port's only buffer is
+# therefore moved to its pin, and the short net between them is held, so that repair can size the
+# buffer but neither move its input nor remove it.
 # Ports under case analysis get no buffer, and their nets are left to the repair below.
 set block [ord::get_db_block]
 set die [$block getDieArea]

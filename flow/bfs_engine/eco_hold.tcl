@@ -1,0 +1,110 @@
+set build $::env(ENGINE_BUILD)
+source flow/bfs_engine/corners.tcl
+read_db $build/8_eco.odb
+set block [ord::get_db_block]
+file mkdir $build/reports
+
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/8_route.spef
+}
+set clock_tree_built 1
+read_sdc $::env(ENGINE_SDC)
+set_propagated_clock [all_clocks]
+puts "before the hold buffers"
+report_worst_slack -max
+report_worst_slack -min
+
+# SCAN INPUTS OF THE COPIES
+# Flat timing of r13 read the path from scan_in[6] into the NW copy's scan_in[2] 98 ps worse than the
+# top did through the partition's view. It crosses the die from the south edge to the copy's pin at
+# y = 219 um, and a slow edge at that pin slows the hold buffers behind it. The top's cells on the
+# nets from the scan ports to the copies therefore take SLVT, which keeps their layout. Hold buffers
+# keep theirs.
+set swapped 0
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} {
+    continue
+  }
+  set nets [list [[$bterm getNet] getName]]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach load [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
+        set master [[$inst getMaster] getName]
+        if {![string match {[BH][UB]*} $master]} {
+          continue
+        }
+        if {[regexp {^(BUF\w+)_ASAP7_75t_(L|R)$} $master -> base vt]} {
+          $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+          incr swapped
+        }
+        lappend next [[[$inst findITerm Y] getNet] getName]
+      }
+    }
+    set nets $next
+  }
+}
+puts "scan inputs: $swapped buffers moved to SLVT"
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/8_route.spef
+}
+
+# HOLD BY BUFFER
+# Global route gave every input port's path at least 10 ps of hold, and the extracted top of r13
+# missed it by 12 ps on one of them, at every corner. Each endpoint under the margin gets one hold
+# buffer in front of its D pin. Only the new buffers are legalized, and only the nets that they cut are
+# routed again.
+set margin 5.0
+set hold_cell HB2xp67_ASAP7_75t_R
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M3 0.2
+global_route -start_incremental
+
+set endpoints {}
+foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100 -endpoint_path_count 1] {
+  lappend endpoints [get_full_name [get_property $path endpoint]]
+}
+set endpoints [lsort -unique $endpoints]
+puts "[llength $endpoints] endpoints under $margin ps of hold: $endpoints"
+
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend fixed $inst
+  }
+}
+set cut {}
+set index 0
+foreach name $endpoints {
+  set pin [get_pins $name]
+  set net [get_full_name [get_nets -of_objects $pin]]
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+  insert_buffer -buffer_cell $hold_cell -net $net -load_pins $pin \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name hold_eco_$index -net_name hold_eco_$index
+  set load_net [get_full_name [get_nets -of_objects $pin]]
+  lappend cut $net $load_net
+  incr index
+}
+detailed_placement
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+foreach name [lsort -unique $cut] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -allow_congestion
+detailed_route -verbose 1 -output_drc $build/reports/8_hold_drc.rpt
+if {![design_is_routed]} {
+  error "nets are left unrouted"
+}
+
+write_db $build/8_hold.odb
