@@ -4,10 +4,11 @@ Integration notes
 These notes are for chip integration. The engine is one hard macro, ``bfs_engine``, built from four
 placements of the hardened partition ``bfs_part`` around a spine. Ports and their behaviour are
 specified in :doc:`interface`, and the floorplan and budgets in :doc:`plan`. Figures come from the
-partition's run r11 and the top's run r12 (records in ``runs/``), and the pin positions and views from
-``make views`` on those databases. The engine is not signed off: r12 misses port skew, clock slew and
-data slew on the NoC port and the response crossbar, and flat timing misses setup by 16.9 ps
-(``signoff/pending``).
+partition's run r11 and the top's run r13 (records in ``runs/``), and the pin positions and views from
+``make views`` on those databases. The top passes its sign-off in r13 (SIGNOFF PASS), the partition
+of r11 passed its own again with it, and every own check passes (``make checks``). The engine is not
+yet signed off as a whole only because ``make signoff`` has not been run in one piece from a clean
+checkout.
 
 Outline and orientations
 ------------------------
@@ -98,60 +99,56 @@ lane  pins, west to east                                                        
 7     ``ef_cancel_valid[7]``, ``ef_cancel_ready[7]``, ``ef_cancel_id[147:167]``             538 to 560  170.364 to 172.284  M5/M7
 ====  ====================================================================================  ==========  ==================  ======
 
-East edge of bfs_engine, the NoC ports, from the south. The four channels are in the order shown,
-valid and ready first, but the bits of each tag, vertex and word bus are not in bit order: the
-floorplan script sorted those ports by their object handles rather than by name
-(``ports`` in ``flow/bfs_engine/floorplan.tcl``). ``bfs_engine_pins.txt`` gives each bit's place.
+East edge of bfs_engine, the NoC ports, from the south. The four channels stand in the order shown,
+valid and ready first.
 
-==========================  ======  ==========  ==================  ======  ================
-pins                        dir     order       y, um               layers  bit order
-==========================  ======  ==========  ==================  ======  ================
+==========================  ======  ==========  ==================  ======
+pins                        dir     order       y, um               layers
+==========================  ======  ==========  ==================  ======
 ``noc_req_o_valid``         output  1           149.148             M4
 ``noc_req_o_ready``         input   2           149.200             M6
-``noc_req_o_tag[7:0]``      output  3 to 10     149.244 to 149.628  M4/M6   not in bit order
-``noc_req_o_vertex[20:0]``  output  11 to 31    149.712 to 150.780  M4/M6   not in bit order
+``noc_req_o_tag[0:7]``      output  3 to 10     149.244 to 149.628  M4/M6
+``noc_req_o_vertex[0:20]``  output  11 to 31    149.712 to 150.780  M4/M6
 ``noc_rsp_i_valid``         input   32          150.864             M6
 ``noc_rsp_i_ready``         output  33          150.876             M4
-``noc_rsp_i_tag[7:0]``      input   34 to 41    150.972 to 151.376  M4/M6   not in bit order
-``noc_rsp_i_word[63:0]``    input   42 to 105   151.452 to 154.908  M4/M6   not in bit order
+``noc_rsp_i_tag[0:7]``      input   34 to 41    150.972 to 151.376  M4/M6
+``noc_rsp_i_word[0:63]``    input   42 to 105   151.452 to 154.908  M4/M6
 ``noc_req_i_valid``         input   106         155.004             M4
 ``noc_req_i_ready``         output  107         155.088             M6
-``noc_req_i_tag[7:0]``      input   108 to 115  155.100 to 155.484  M4/M6   not in bit order
-``noc_req_i_vertex[20:0]``  input   116 to 136  155.580 to 156.636  M4/M6   not in bit order
+``noc_req_i_tag[0:7]``      input   108 to 115  155.100 to 155.484  M4/M6
+``noc_req_i_vertex[0:20]``  input   116 to 136  155.580 to 156.636  M4/M6
 ``noc_rsp_o_valid``         output  137         156.732             M4
 ``noc_rsp_o_ready``         input   138         156.752             M6
-``noc_rsp_o_tag[7:0]``      output  139 to 146  156.828 to 157.212  M4/M6   not in bit order
-``noc_rsp_o_word[63:0]``    output  147 to 210  157.264 to 160.764  M4/M6   not in bit order
-==========================  ======  ==========  ==================  ======  ================
+``noc_rsp_o_tag[0:7]``      output  139 to 146  156.828 to 157.212  M4/M6
+``noc_rsp_o_word[0:63]``    output  147 to 210  157.264 to 160.764  M4/M6
+==========================  ======  ==========  ==================  ======
 
-South edge of bfs_engine, from the west. The AHB, write-back and scan buses have the same
-shortcoming as the NoC: their bits stand in the floorplan script's handle order, and a bus that reads
-in order here (``ahb_hsize``, ``ahb_htrans``) does so by chance.
+South edge of bfs_engine, from the west.
 
-============================================  ======  ==========  ==================  ======  ================
-pins                                          dir     order       x, um               layers  bit order
-============================================  ======  ==========  ==================  ======  ================
+============================================  ======  ==========  ==================  ======
+pins                                          dir     order       x, um               layers
+============================================  ======  ==========  ==================  ======
 ``clk``                                       input   1           2.064               M7
 ``fclk``                                      input   2           123.324             M5
 ``frst_n``                                    input   3           123.516             M5
 ``ahb_hsel``                                  input   4           123.804             M5
 ``ahb_htrans[0:1]``                           input   5 to 6      124.092 to 124.284  M5
 ``ahb_hwrite``                                input   7           124.572             M5
-``ahb_hsize[2:0]``                            input   8 to 10     124.764 to 125.244  M5
+``ahb_hsize[0:2]``                            input   8 to 10     124.764 to 125.244  M5
 ``ahb_hready``                                input   11          125.532             M5
-``ahb_haddr[11:0]``                           input   12 to 23    125.820 to 128.508  M5      not in bit order
-``ahb_hwdata[31:0]``                          input   24 to 55    128.700 to 136.380  M5      not in bit order
+``ahb_haddr[0:11]``                           input   12 to 23    125.820 to 128.508  M5
+``ahb_hwdata[0:31]``                          input   24 to 55    128.700 to 136.380  M5
 ``ahb_hreadyout``                             output  56          136.668             M5
 ``ahb_hresp``                                 output  57          136.860             M5
-``ahb_hrdata[31:0]``                          output  58 to 89    137.148 to 144.828  M5      not in bit order
+``ahb_hrdata[0:31]``                          output  58 to 89    137.148 to 144.828  M5
 ``rst_n``                                     input   90          145.020             M5
 ``wb_credit``                                 input   91          145.308             M5
 ``wb_valid``                                  output  92          145.500             M5
-``wb_data[63:0]``                             output  93 to 156   145.788 to 161.340  M5      not in bit order
+``wb_data[0:63]``                             output  93 to 156   145.788 to 161.340  M5
 ``scan_en``                                   input   157         161.628             M5
 ``test_mode``                                 input   158         161.820             M5
-``scan_in[k]``, ``scan_out[k]``, k = 0 to 20  both    159 to 200  162.108 to 172.188  M5      in/out alternate
-============================================  ======  ==========  ==================  ======  ================
+``scan_in[k]``, ``scan_out[k]``, k = 0 to 20  both    159 to 200  162.108 to 172.188  M5
+============================================  ======  ==========  ==================  ======
 
 East edge of bfs_part in R0, from the south end (order 1) to the north end (585). Lane ``k`` owns
 bits ``[21k+20:21k]`` of each 42-bit ID bus, ``[15k+14:15k]`` of each 30-bit offset bus,
@@ -214,35 +211,38 @@ spine. ``fclk`` enters on M5 at the west end of the spine's south edge and clock
 and its half of the register crossing, the one crossing in the engine (bounded to one ``clk`` period
 both ways, no hold check).
 
-Clock at SS and FF from the r12 finish report (``flow/bfs_engine/finish.tcl``), and insertion and
-skew at SS, TT and FF from the own check of r12 (``make check-insertion``), each as the mean of early
-and late arrival at every register of the copy. Skew is the spread of those means inside the copy.
+Clock at the partition pins at SS and FF from the r13 finish report (``flow/bfs_engine/finish.tcl``),
+and insertion and skew at SS, TT and FF from the own check of r13 (``make check-insertion``), each as
+the mean of early and late arrival at every register of the copy. Skew is the spread of those means
+inside the copy, or across the whole hierarchy in the last row.
 
 ==========  ==============  =========================================  ======================
-copy        at the pin, ps  insertion to its registers, ps             skew inside the copy,
-            SS / FF         SS / TT / FF                               ps, SS / TT / FF
+copy        at the pin, ps  insertion to its registers, ps             skew, ps
+            SS / FF         SS / TT / FF                               SS / TT / FF
 ==========  ==============  =========================================  ======================
-u_part_sw   179.5 / 115.1   422.5-454.0 / 322.5-352.0 / 267.9-298.0    31.5 / 29.5 / 30.1
-u_part_nw   180.3 / 116.3   424.0-455.7 / 324.0-353.7 / 269.4-299.6    31.7 / 29.7 / 30.2
-u_part_se   178.8 / 114.2   421.2-452.4 / 321.2-350.5 / 266.7-296.6    31.2 / 29.3 / 29.9
-u_part_ne   181.0 / 117.0   424.9-456.7 / 324.8-354.5 / 270.1-300.4    31.8 / 29.7 / 30.3
-spine       -               395.5-502.1 / 296.6-376.7 / 242.3-318.9    106.6 / 80.1 / 76.6
+u_part_sw   179.3 / 115.0   422.3-453.6 / 322.3-351.7 / 267.8-297.8    31.4 / 29.4 / 30.0
+u_part_nw   179.2 / 114.8   421.9-453.2 / 322.0-351.3 / 267.4-297.4    31.3 / 29.3 / 30.0
+u_part_se   180.3 / 115.9   423.7-455.3 / 323.5-353.1 / 268.8-299.0    31.6 / 29.6 / 30.2
+u_part_ne   179.5 / 115.4   422.7-454.1 / 322.8-352.3 / 268.2-298.3    31.5 / 29.5 / 30.1
+spine       -               399.4-448.8 / 301.4-339.9 / 246.6-280.6    49.5 / 38.4 / 34.0
+hierarchy   -               399.4-455.3 / 301.4-353.1 / 246.6-299.0    56.0 / 51.6 / 52.4
 ==========  ==============  =========================================  ======================
 
-The earliest and the latest sink of the whole hierarchy are both spine registers, so the spine's
-spread is also the skew across the hierarchy. Of the 600 ps limit on insertion, the plan gives the top
-180 ps to the partition pins (178.8 to 181.0 ps at SS, the NE copy 1.0 ps over its share) and the
-partition 380 ps from its pin (296.0 ps mean at SS, 33.2 ps skew, r11); the latest sink is at 540.8 ps
-at SS (r12). Skew across the hierarchy misses its 100 ps at SS (106.6 ps) on a late branch of the NoC
-port's response input, which stands in ``signoff/pending``. The mean arrival at the spine's registers,
-from which the top's budgets count, is 421.7 ps at SS for ``clk`` and 64.4 ps for ``fclk`` (the SDC
-views of r12).
+At every corner the earliest sink of the hierarchy is a spine register and the latest is in the SE
+copy, and the skew across the hierarchy meets its 100 ps limit. Of the 600 ps limit on insertion, the
+plan gives the top 180 ps to the partition pins (179.2 to 180.3 ps at SS, the SE copy 0.3 ps over its
+share) and the partition 380 ps from its pin (296.0 ps mean at SS, 33.2 ps skew, r11). The latest
+sink is at 491.3 ps at SS (r13). The mean arrival at the spine's registers, from which the top's
+budgets count, is 424.0 ps at SS for ``clk`` and 65.1 ps for ``fclk`` (the SDC views of r13).
 
 The Liberty views carry clock-tree paths as ``write_timing_model`` gives them, earliest to latest:
-``bfs_part`` 244.2 to 295.2 ps at SS, 187.3 to 228.2 ps at TT and 155.4 to 193.3 ps at FF;
-``bfs_engine`` on ``clk`` 356.0 to 487.3, 273.7 to 371.2 and 226.7 to 316.2 ps, on ``fclk`` 58.1 to
-66.1, 44.8 to 51.7 and 36.7 to 43.0 ps. They are not the latest register arrival of the routed trees
-(316.4 ps at SS in the partition, 540.8 ps in the engine).
+``bfs_part`` 244.2 to 295.2 ps at SS, 187.3 to 228.2 ps at TT and 155.4 to 193.3 ps at FF, and
+``bfs_engine`` on ``fclk`` 58.2 to 65.8, 44.8 to 51.4 and 36.6 to 42.7 ps. On ``clk`` the engine's
+views give 363.3, 280.6 and 232.6 ps as the earliest path but only 144.0, 116.8 and 101.2 ps as the
+latest, which is less than the arrival at the partition pins. The cause has not been traced, so the
+engine's ``clk`` latency should be taken from the table above rather than from its views. Neither
+view gives the latest register arrival of the routed trees (316.4 ps at SS in the partition, 491.3 ps
+in the engine).
 
 Resets and modes
 ----------------
@@ -268,7 +268,8 @@ Scan chains
 -----------
 
 Every flop is a scan flop, and each clock domain keeps its own chains, so no lockup latch is needed.
-Lengths are those of the scan-shift check of r12 (``make check-scan``), which shifted every chain.
+Lengths are those of the scan-shift check of r13 (``make check-scan``), which shifted 64 bits through
+every chain.
 
 =====================  ========================================  ======  =======================
 ports                  chain                                     clock   length, flops
@@ -300,8 +301,10 @@ bumps                            16 um pads on a 50 um pitch per rail, 42 for VD
                                  points on the M9 straps (``[power]`` in ``signoff/bfs_engine.toml``)
 static IR-drop limit             3%, split 0.6% inside the partition and 2.4% at the top, counting
                                  3 mW per SRAM
-IR drop                          0.32% in the partition (r11) and 1.95% at the top (r12), estimates
+IR drop                          0.32% in the partition (r11), and 1.88% on VDD and 1.95% on VSS at
+                                 the top (r13), estimates
 partition power                  41.6 mW on the workload (r11), estimate
+engine power                     176.9 mW on the workload at TT (r13), estimate
 ===============================  =====================================================================
 
 The SRAM columns draw about 2.5 W/mm2 against about 1.6 W/mm2 for the die, which is why a row of bumps
@@ -361,19 +364,19 @@ AHB ``ahb_*``, south                                   fclk    900
 In the SDC views the budgets of each clock count from one register, the one that ``at_mean_arrival``
 finds nearest the mean arrival at SS, as sign-off finds it in its SS session; the header of each SDC
 view names it. Sign-off takes the nearest register at TT and FF afresh, so there its reference can
-differ from the view's by a fraction of a picosecond. On r12 the views give the sign-off figures: the
-top's setup at SS +0.02 ps and hold at FF +3.9 ps, the partition's +15.8 ps and +27.5 ps hold at SS.
-A reference chosen at SS and FF together would have read -0.4 ps of setup at the top.
+differ from the view's by a fraction of a picosecond. On r11 and r13 the views give the sign-off
+figures: the top's setup +8.0 ps at SS and hold +6.1 ps at FF, and the partition's setup +15.8 ps and
+hold +27.5 ps at SS.
 
 Views
 -----
 
 ``make views`` writes the views from the routed, extracted and signed-off databases that
-``PART_BUILD`` and ``ENGINE_BUILD`` name (``build/bfs_part``, r11, and ``build/bfs_engine``, r12, by
+``PART_BUILD`` and ``ENGINE_BUILD`` name (``build/bfs_part``, r11, and ``build/bfs_engine``, r13, by
 default) into ``VIEWS_BUILD`` (default ``build/views``, not committed), and only reads those
 databases. ``scripts/views_check.py`` then reads every view back and fails the target on a miss
 (``views_check.txt``). A missing database or file fails the stage that needs it. ``make views-part``
-and ``make views-engine`` write one level's views without the check. On r11 and r12 the whole target
+and ``make views-engine`` write one level's views without the check. On r11 and r13 the whole target
 takes about 5.5 minutes with ``THREADS=3``.
 
 ==================================  ==============================================  ===================
@@ -441,17 +444,19 @@ a path through an SRAM is therefore an estimate: the partition's slack on its ma
 of +15.8 ps at SS and hold of +8.0 ps at FF include them), the top's and the flat timing that read the
 partition through them, and the SS and FF Liberty views, which were written with the SRAM at its
 typical view at every corner. The views' port arcs start or end at flops, since every port is
-registered, so none of them passes through an SRAM. Power (41.6 mW in the partition) and IR drop
-(0.32% and 1.95%) rest on the same view and are estimates too.
+registered, so none of them passes through an SRAM. Power (41.6 mW in the partition, 176.9 mW in the
+engine) and IR drop (0.32% in the partition, 1.88% and 1.95% at the top) rest on the same view and are
+estimates too.
 
 Not run
 -------
 
-* ``make signoff`` in one piece from a clean checkout; r11 and r12 ran its stages one by one.
-* The top's sign-off to a pass: port skew, clock slew and data slew at the top and skew and setup
-  across both levels stand in ``signoff/pending``.
+* ``make signoff`` in one piece from a clean checkout. Its stages were run one by one in a working
+  copy for r11 and r13.
 * Any chip-level use of these views: no tool outside this project has read the engine's LEF, Liberty
   or SDC, and no chip-level placement, routing or timing was run on them.
-* Timing views of the shift mode, and parasitics per RC corner (the kit has none).
+* Timing views of the shift mode.
+* Parasitics per RC corner. The kit has one extraction rule set, so one SPEF per level serves every
+  corner.
 * A layout of the SRAM: the kit has none, so ``fakeram_256x64`` stays an empty cell in both GDS files,
   and DRC and LVS see it as a black box.

@@ -25,7 +25,9 @@ The design is not yet signed off as a whole, because `make signoff` has not been
 a clean checkout. The runs below were made stage by stage in this working copy, the partition's
 database being that of r11. One mutant of the partition's draw (the visited summary's full bit of one
 word) still survives: it changes only the scan time, and the interface gives no bound to test it
-against. `signoff/pending` is empty.
+against. The engine's Liberty views from `make views` give a latest clock-tree path on `clk` shorter
+than the earliest (144.0 against 363.3 ps at SS), which is not yet traced, so the integration notes
+take the engine's clock latency from the clock report instead. `signoff/pending` is empty.
 
 | target | limit | measured | run |
 |---|---|---|---|
