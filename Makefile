@@ -37,9 +37,12 @@ abstract-part:  $(PART_BUILD)/bfs_part.lef $(PART_BUILD)/bfs_part_slow.lib $(PAR
 $(PART_LOGS):
 	mkdir -p $@
 
+# The flow's synthesis runs with -j1. Its rule for the netlist and the netlist's SDC is not grouped, so
+# under a parallel make it ran synthesis twice at once in one folder, and one run once read the other's
+# half-written memory report (JSONDecodeError in mem_dump.py).
 $(PART_BUILD)/1_synth.v : $(PART_BUILD)/stamps/1_synth_v.sha | $(PART_LOGS)
 	rm -rf $(PART_BUILD)/orfs
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(PART_FLOW)/config.mk) \
+	$(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(PART_FLOW)/config.mk) \
 	  WORK_HOME=$(abspath $(PART_BUILD))/orfs VERILOG_FILES="$(abspath $(PART_RTL))" \
 	  DONT_USE_CELLS="$(PART_DONT_USE)" NUM_CORES=$(THREADS) synth 2>&1 | tee $(PART_LOGS)/1_synth.log
 	cp $(PART_ORFS)/1_2_yosys.v $@
@@ -119,7 +122,7 @@ $(ENGINE_LOGS):
 
 $(ENGINE_BUILD)/1_synth.v : $(PART_VIEWS)/bfs_part.lef $(PART_VIEWS)/bfs_part_slow.lib $(ENGINE_BUILD)/stamps/1_synth_v.sha | $(ENGINE_LOGS)
 	rm -rf $(ENGINE_BUILD)/orfs
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(ENGINE_FLOW)/config.mk) \
+	$(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(ENGINE_FLOW)/config.mk) \
 	  WORK_HOME=$(abspath $(ENGINE_BUILD))/orfs VERILOG_FILES="$(abspath $(ENGINE_RTL))" \
 	  SDC_FILE=$(abspath $(ENGINE_SDC)) PART_VIEWS=$(abspath $(PART_VIEWS)) \
 	  DONT_USE_CELLS="$(PART_DONT_USE)" NUM_CORES=$(THREADS) synth 2>&1 | tee $(ENGINE_LOGS)/1_synth.log
