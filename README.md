@@ -60,8 +60,9 @@ take the engine's clock latency from the clock report instead. `signoff/pending`
 | top's own cells, placed (estimate) | 15,000 | 35,023, missed | r13 |
 | cells of all levels, placed (estimate) | about 110,000 | 143,019, missed | r11, r13 |
 
-The figures come from the files of this commit, whose flow scripts made r13; one comment in the top's
-placement script was corrected after the run. The records are in [runs/](runs/runs.rst), with the
+The figures come from r13, which was made with the flow scripts of commit ba1f193 (one comment in the
+top's placement script was corrected after the run). Later commits change documents and make the
+flow's synthesis run with -j1, as the sequential make of r13 already ran it. The records are in [runs/](runs/runs.rst), with the
 routed partition in `runs/r11_bfs_part_final.png`. Slack on SRAM paths, power and IR drop rest on the
 SRAM's typical-only view and are estimates. The top's own slack times the partitions by their Liberty
 views, and flat timing reads both levels' netlists and SPEF.
