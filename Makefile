@@ -262,17 +262,22 @@ ci-flow:
 	signoff run signoff/bfs_engine.toml --early $(ENGINE_BUILD)/1_synth.v --out $(CI_OUT)/bfs_engine.early
 
 # SIGN-OFF
-# Rebuilds every level to GDS from the committed files, then runs the sign-off command at both levels
-# and the project's own checks. It takes hours and runs outside CI. Every part runs, and the target
-# fails at the end if any part failed. The runs renew runs/signoff.csv, which is committed with their record.
+# Rebuilds every level to GDS from the committed files, draws both routed layouts, then runs the
+# sign-off command at both levels, the project's own checks and the hand-off views. It takes hours and
+# runs outside CI. Every part runs, and the target fails at the end if any part failed. The runs renew
+# runs/signoff.csv, which is committed with their record. The thread counts are pinned to those of the
+# runs that closed each level (r11 partition, r13 top), so that a rebuild repeats their stages.
+SIGNOFF_PART_THREADS   ?= 8
+SIGNOFF_ENGINE_THREADS ?= 10
 .PHONY: signoff
 signoff:
-	$(MAKE) gds-part abstract-part
-	$(MAKE) gds-engine
+	$(MAKE) gds-part abstract-part image-part-final THREADS=$(SIGNOFF_PART_THREADS)
+	$(MAKE) gds-engine image-engine-final THREADS=$(SIGNOFF_ENGINE_THREADS)
 	status=0; \
 	signoff run signoff/bfs_part.toml --record || status=1; \
 	signoff run signoff/bfs_engine.toml --record || status=1; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) checks THREADS=$(SIGNOFF_ENGINE_THREADS) || status=1; \
+	$(MAKE) views THREADS=$(SIGNOFF_ENGINE_THREADS) || status=1; \
 	exit $$status
 
 # BACK END AND OWN CHECKS
