@@ -3,12 +3,11 @@ Integration notes
 
 These notes are for chip integration. The engine is one hard macro, ``bfs_engine``, built from four
 placements of the hardened partition ``bfs_part`` around a spine. Ports and their behaviour are
-specified in :doc:`interface`, and the floorplan and budgets in :doc:`plan`. Figures come from the
-partition's run r11 and the top's run r13 (records in ``runs/``), and the pin positions and views from
-``make views`` on those databases. The top passes its sign-off in r13 (SIGNOFF PASS), the partition
-of r11 passed its own again with it, and every own check passes (``make checks``). The engine is not
-yet signed off as a whole only because ``make signoff`` has not been run in one piece from a clean
-checkout.
+specified in :doc:`interface`, and the floorplan and budgets in :doc:`plan`. The engine is signed off
+on the closing run r14, ``make signoff`` in one piece from a clean checkout, which gave SIGNOFF PASS at
+both levels, passed every own check (``make checks``) and wrote the views (``make views``). Its stages
+repeated the partition's run r11 and the top's run r13 line for line, with the same databases, so the
+figures below, quoted from those runs, are the figures of r14 (records in ``runs/``).
 
 Outline and orientations
 ------------------------
@@ -239,8 +238,11 @@ The Liberty views carry clock-tree paths as ``write_timing_model`` gives them, e
 ``bfs_part`` 244.2 to 295.2 ps at SS, 187.3 to 228.2 ps at TT and 155.4 to 193.3 ps at FF, and
 ``bfs_engine`` on ``fclk`` 58.2 to 65.8, 44.8 to 51.4 and 36.6 to 42.7 ps. On ``clk`` the engine's
 views give 363.3, 280.6 and 232.6 ps as the earliest path but only 144.0, 116.8 and 101.2 ps as the
-latest, which is less than the arrival at the partition pins. The cause has not been traced, so the
-engine's ``clk`` latency should be taken from the table above rather than from its views. Neither
+latest, which is less than the arrival at the partition pins. On the same database and SDC at SS,
+``report_clock_latency`` reads 345.2 to 453.8 ps on the rising edge at the spine's registers, and the
+copies' clock pins are reached at 130.7 to 151.2 ps, so the view's figures match neither. The cause lies
+in how ``write_timing_model`` chooses these paths, which has not been traced further, so the engine's
+``clk`` latency should be taken from the table above rather than from its views. Neither
 view gives the latest register arrival of the routed trees (316.4 ps at SS in the partition, 491.3 ps
 in the engine).
 
@@ -377,7 +379,7 @@ default) into ``VIEWS_BUILD`` (default ``build/views``, not committed), and only
 databases. ``scripts/views_check.py`` then reads every view back and fails the target on a miss
 (``views_check.txt``). A missing database or file fails the stage that needs it. ``make views-part``
 and ``make views-engine`` write one level's views without the check. On r11 and r13 the whole target
-takes about 5.5 minutes with ``THREADS=3``.
+takes about 5.5 minutes with ``THREADS=3``. ``make signoff`` runs it last, with ``THREADS=10``.
 
 ==================================  ==============================================  ===================
 file (in bfs_part/, bfs_engine/)    made by                                         corners, modes
@@ -451,8 +453,6 @@ estimates too.
 Not run
 -------
 
-* ``make signoff`` in one piece from a clean checkout. Its stages were run one by one in a working
-  copy for r11 and r13.
 * Any chip-level use of these views: no tool outside this project has read the engine's LEF, Liberty
   or SDC, and no chip-level placement, routing or timing was run on them.
 * Timing views of the shift mode.
