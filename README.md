@@ -24,7 +24,8 @@ levels, with the recorded figures matched. `signoff/pending` is
 empty. The records are [runs/r14_closing_run.rst](runs/r14_closing_run.rst) and the table in
 [runs/runs.rst](runs/runs.rst). Every figure below comes from r14 on commit 69c0564, whose stages
 repeated r11 (partition) and r13 (top) line for line, so the layout pictures of those runs are this
-run's too (`runs/r13_bfs_engine_final.png`, `runs/r11_bfs_part_final.png`).
+run's too (`runs/r13_bfs_engine_final.png`, `runs/r11_bfs_part_final.png`). The commit that records the run
+changes documents only.
 
 Open, and listed in the documents:
 
