@@ -304,6 +304,29 @@ and remote lookup has returned, and the writeback queue is empty. The engine kee
 Software starts the next level only when all 16 engines report LEVEL_DONE, and stops when every
 engine's FOUND is zero.
 
+Scan time
+~~~~~~~~~
+
+A bank has four groups of 64 words. The scanner passes a group whose summary bit is set in one cycle,
+and it reads only words whose full bit is clear. A level that starts with every vertex of the engine
+visited therefore reads no visited word and sends no vertex, and its length is that of the register
+stages below. Cycle 0 is the cycle in which level control accepts LEVEL.
+
+======  ===============================================================  ==========
+cycle   stage                                                            level
+======  ===============================================================  ==========
+0       LEVEL accepted, ``lc_level`` register loads                      bfs_engine
+1       partition input register loads                                   bfs_part
+2       both scanners start at group 0                                   bfs_part
+3 to 6  groups 0 to 3 passed, one per cycle                              bfs_part
+7       scanners idle, ``lc_busy`` register loads low                    bfs_part
+8       spine input register of ``lc_busy`` loads low                    bfs_engine
+9       BUSY clear, LEVEL_DONE register loads                            bfs_engine
+======  ===============================================================  ==========
+
+CYCLES counts cycles 1 to 9, so it reads exactly 9 after such a level. A level with vertices to send
+takes longer, by its word reads and its lists.
+
 Register crossing
 ~~~~~~~~~~~~~~~~~
 

@@ -20,7 +20,9 @@ We run one BFS level per LEVEL command. Each partition has two lanes, and lane `
 
 * The scanner finds unvisited vertices by find-first-zero over the visited bitmap. A two-level summary
   skips full words: one bit per word is set when the word is all ones, and one bit per 64 of those is
-  set when all 64 are set.
+  set when all 64 are set. The scanner passes a full group in one cycle and reads only words that are
+  not full, so a level that starts with every vertex visited ends in the register stages alone (nine
+  cycles of CYCLES).
 * Each zero bit leaves as a vertex on the fetcher port, one per cycle, and its neighbor list comes back
   sorted.
 * The lane takes one neighbor per cycle. A neighbor in the same frontier word as the previous neighbor

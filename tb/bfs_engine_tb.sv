@@ -14,6 +14,7 @@ module bfs_engine_tb;
   localparam int HELD_MOST = 16;           // and the port registers in front of them
   localparam int TESTS_LIMIT = 7920;       // tests per 1000 cycles in the workload
   localparam int STALL_CYCLES = 4000;      // a level with no traffic for this long has hung
+  localparam int VISITED_LEVEL_CYCLES = 9; // CYCLES of a level that starts with every vertex visited
   localparam int MAX_LEVELS = 12;
   localparam int HEADER_WORDS = 16;
   localparam int MAX_RECORDS = 131072;
@@ -1676,6 +1677,9 @@ module bfs_engine_tb;
     upper = (done_ns - level_write_start_ns) / clk_period + 4.0;
     if (real'(data) < lower || real'(data) > upper)
       fail($sformatf("CYCLES reads %0d, expected between %0.0f and %0.0f", data, lower, upper));
+    // With nothing to send, every group of the visited summary is full, so the scan costs its register stages alone
+    if (scan_total() == 0 && data != VISITED_LEVEL_CYCLES)
+      fail($sformatf("CYCLES reads %0d on a level with every vertex visited, expected %0d", data, VISITED_LEVEL_CYCLES));
     reg_expect(CYCLES_ADDR, data, "CYCLES after LEVEL_DONE");
     reg_expect(STATUS_ADDR, 32'h2, "STATUS after LEVEL_DONE");
     spurious_allowed = 1;
