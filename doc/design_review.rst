@@ -66,13 +66,15 @@ Both mutant draws were run with ``signoff run`` on ``signoff/bfs_part.toml`` and
 ``signoff/bfs_engine.toml`` (groups design, bench, coverage and mutants) before and after the bench
 changes below. We added three checks to the bench, one for each survivor of the engine's draw. Each
 was first run on a copy of the RTL with the mutation applied by hand, where it failed, and then on the
-RTL, where it passed. The mutants run then caught all three. The four survivors of the partition's
-draw are answered by the reasons given below, and no test was added for them.
+RTL, where it passed. The mutants run then caught all three. A fourth check, on the scan time of a
+level that starts with every vertex visited, answers one survivor of the partition's draw. It passed on
+the RTL, and the mutants run caught that survivor with it. The other three survivors of the
+partition's draw are answered by the reasons given below, and no test was added for them.
 
 =========  ======================  ======================  =========================
 draw       before, all / control   after, all / control    bar, all / control
 =========  ======================  ======================  =========================
-partition  28 of 30 / 18 of 20     28 of 30 / 18 of 20     26 of 30 / 14 of 20
+partition  28 of 30 / 18 of 20     29 of 30 / 18 of 20     26 of 30 / 14 of 20
 engine     28 of 30 / 19 of 20     30 of 30 / 20 of 20     26 of 30 / 14 of 20
 =========  ======================  ======================  =========================
 
@@ -98,8 +100,8 @@ mutant                                       what it changes at the ports       
 at 1 in ``clear_a || row_a[r]``              reads as valid
 ``bfs_lane.sv:392``, ``u_lane0``,            ``ef_cancel_id`` while                  argued below
 ``slot_one`` stuck at 0 in ``!slot_one``     ``ef_cancel_valid`` is low
-``bfs_bank.sv:265``, ``u_bank0``,            ``ef_vtx_id`` while ``ef_vtx_valid``    not killed, a miss of
-``summary_col[11]`` stuck at 0 in row 12     is low, and a few cycles of scan time   the bench, below
+``bfs_bank.sv:265``, ``u_bank0``,            ``ef_vtx_id`` while ``ef_vtx_valid``    ``ahb``, CYCLES of the level
+``summary_col[11]`` stuck at 0 in row 12     is low, and four cycles of scan time    with VERTEX_LIMIT 0, below
 of the visited summary
 ``bfs_bank.sv:166``, ``u_bank1.init_addr``   nothing, the state cannot be reached    argued below
 not cleared by ``init_start``
@@ -166,15 +168,14 @@ it, and sends nothing. The vertices sent and their order stay the same, so the p
 counts other than CYCLES are unchanged.
 
 Two things differ. The scanner's vertex register loads the address of word 203, so ``ef_vtx_id``
-differs while ``ef_vtx_valid`` is low, as with the cancel ID above. The scan of bank 0 also ends a few
+differs while ``ef_vtx_valid`` is low, as with the cancel ID above. The scan of bank 0 also ends four
 cycles later on a level where group 3 is full, which moves BUSY, LEVEL_DONE and CYCLES on a level whose
-scan ends last. In the ``ahb`` run, CYCLES of the level with VERTEX_LIMIT 0 read 13 instead of 9. The
-interface sets no cycle count for a scan, so a port-level test would have to take the RTL's own count
-as its reference. A check that no visited macro is read during a level that starts with every vertex
-visited does fail on this mutation (each copy reported a read of word 203, and the level took 13
-cycles), but it was tried only in a scratch copy of the bench, because the bench may not reach inside
-the design and the mutant and netlist runs flatten the partition. This survivor therefore stays open.
-It is the one survivor here that a register can see, and it is listed as a miss of the bench.
+scan ends last. The interface note now gives, in its section Scan time, the time of a level that
+starts with every vertex visited. The scanner passes each full group in one cycle, and the
+level takes nine cycles of register stages. The bench checks CYCLES against that count on every level
+with nothing to send, which the ``ahb`` run reaches with VERTEX_LIMIT 0. On the RTL it reads 9. With
+the mutation it read 13, and the run failed with ``CYCLES reads 13 on a level with every vertex
+visited, expected 9``.
 
 In the comparison with ``ef_vtx_id`` masked by ``ef_vtx_valid``, every other port agreed in every cycle
 of the twelve runs. The AHB read data differed in two runs only. In ``levels`` a STATUS poll saw BUSY
