@@ -238,11 +238,27 @@ The Liberty views carry clock-tree paths as ``write_timing_model`` gives them, e
 ``bfs_part`` 244.2 to 295.2 ps at SS, 187.3 to 228.2 ps at TT and 155.4 to 193.3 ps at FF, and
 ``bfs_engine`` on ``fclk`` 58.2 to 65.8, 44.8 to 51.4 and 36.6 to 42.7 ps. On ``clk`` the engine's
 views give 363.3, 280.6 and 232.6 ps as the earliest path but only 144.0, 116.8 and 101.2 ps as the
-latest, which is less than the arrival at the partition pins. On the same database and SDC at SS,
-``report_clock_latency`` reads 345.2 to 453.8 ps on the rising edge at the spine's registers, and the
-copies' clock pins are reached at 130.7 to 151.2 ps, so the view's figures match neither. The cause lies
-in how ``write_timing_model`` chooses these paths, which has not been traced further, so the engine's
-``clk`` latency should be taken from the table above rather than from its views. Neither
+latest, which is less than the arrival at the partition pins.
+
+We traced this on the routed top with the views' SDC and the partition's view of each corner.
+``write_timing_model`` times the clock tree without the OCV derates. Under the same settings
+``report_clock_latency -include_internal_latency`` finds the earliest sink at a spine register and the
+latest at the SE copy's clock pin, where the network latency is followed by the copy's own latest path
+from its view. The engine's view keeps the network part of that sink alone and leaves out the copy's
+own latency.
+
+======  ================  ===============================  =============  ===================
+corner  earliest, ps      latest sink, network, ps         inside, ps     latest in all, ps
+======  ================  ===============================  =============  ===================
+SS      363.3             144.0 (``u_part_se/clk``)        295.2          439.1
+TT      280.6             116.8                            228.2          345.0
+FF      232.6             101.2                            193.3          294.5
+======  ================  ===============================  =============  ===================
+
+These are rising-edge figures without derates, read with ``report_clock_latency`` on the r13 database
+(the same file as r14's and r15's). The views are left as the tool writes them. An integrator who
+times the engine from its view should add the partition view's latest clock-tree path to the engine
+view's latest one, or take the derated figures of the table above. Neither
 view gives the latest register arrival of the routed trees (316.4 ps at SS in the partition, 491.3 ps
 in the engine).
 
