@@ -4,10 +4,10 @@ Integration notes
 These notes are for chip integration. The engine is one hard macro, ``bfs_engine``, built from four
 placements of the hardened partition ``bfs_part`` around a spine. Ports and their behaviour are
 specified in :doc:`interface`, and the floorplan and budgets in :doc:`plan`. The engine is signed off
-on the closing run r14, ``make signoff`` in one piece from a clean checkout, which gave SIGNOFF PASS at
+on the release run r15, ``make signoff`` in one piece from a clean checkout, which gave SIGNOFF PASS at
 both levels, passed every own check (``make checks``) and wrote the views (``make views``). Its stages
-repeated the partition's run r11 and the top's run r13 line for line, with the same databases, so the
-figures below, quoted from those runs, are the figures of r14 (records in ``runs/``).
+repeated the partition's run r11 and the top's run r13, with the same databases, so the figures below,
+quoted from those runs, are the figures of r15 (records in ``runs/``).
 
 Outline and orientations
 ------------------------

@@ -16,8 +16,8 @@ Time and repeatability
 step                            started          took
 ==============================  ===============  ==========
 partition, synthesis to GDS     03:42            55 min
-top, synthesis to GDS           04:39            67 min to the start of detailed route, then
-                                                 route 83 min, ECO and hold stages 31 min
+top, synthesis to GDS           04:39            14 min to the start of detailed route, then
+                                                 route 83 min, ECO, hold and GDS stages 31 min
 sign-off, partition then top    06:47            8 and 13 min
 own checks, then views          07:08            25 and 5 min
 whole target                    03:42            3 h 57 min

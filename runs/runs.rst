@@ -43,13 +43,17 @@ r14    both        make signoff from a      sign-off   +8.0    0       +6.1 at  
                    clean checkout (closing             top,            FF top,                        35,023 own     295.488 x 309.960
                    run), release run                   +15.8           +8.0 at
                                                        part            FF part
+r15    both        scan-time check in the   sign-off   +8.0    0       +6.1 at  0             0       26,999 and     122.688 x 149.040 and
+                   bench, make signoff                 top,            FF top,                        35,023 own     295.488 x 309.960
+                   from a clean checkout,              +15.8           +8.0 at
+                   release run                         part            FF part
 =====  ==========  =======================  =========  ======  ======  =======  ============  ======  =============  ==========================
 
 Placed cells leave out taps and fill. The records are in :doc:`r01_r03_partition`,
 :doc:`r04_r05_engine`, :doc:`r06_partition_route`, :doc:`r07_partition_signoff`,
 :doc:`r08_partition_signoff_pass`, :doc:`r09_engine_route`, :doc:`r10_engine_signoff`,
-:doc:`r11_partition_freeze`, :doc:`r12_engine_freeze`, :doc:`r13_engine_closure` and :doc:`r14_closing_run`. The DRC column of r06 counts the router's own markers, and the later ones
+:doc:`r11_partition_freeze`, :doc:`r12_engine_freeze`, :doc:`r13_engine_closure`, :doc:`r14_closing_run` and :doc:`r15_release_run`. The DRC column of r06 counts the router's own markers, and the later ones
 the sign-off deck's. From r06 on, the hold column and the top's overflow and DRC columns are measured;
 the note at the head of this table holds for r01 to r05. The partition of r11 passed its sign-off again
-with r13, under the locked outline goal. r14 rebuilt both levels from a clean checkout and repeated r11
-and r13 stage by stage.
+with r13, under the locked outline goal. r14 and r15 rebuilt both levels from a clean checkout and
+repeated r11 and r13 stage by stage.

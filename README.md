@@ -7,7 +7,7 @@ built in ASAP7 at 1.0 GHz from four mirrored copies of one hardened partition, `
 six 256x64 SRAMs), around a spine that holds a 9x9 lookup crossbar, the NoC, fetcher and writeback
 ports, the AHB-Lite registers and level control.
 
-![Routed top level, closing run r14](runs/r13_bfs_engine_final.png)
+![Routed top level, release run r15](runs/r13_bfs_engine_final.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc/interface.rst), the
 review of the plan in [doc/design_review.rst](doc/design_review.rst), and the notes for chip
@@ -15,27 +15,24 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 1.0. The design is signed off: the closing run r14, `make signoff` in one piece from a clean
-checkout of commit 69c0564, rebuilt both levels to GDS and gave `SIGNOFF PASS` at both levels, and every
+Release 1.0. The design is signed off: the release run r15, `make signoff` in one piece from a clean
+checkout of commit 84a4311, rebuilt both levels to GDS and gave `SIGNOFF PASS` at both levels, and every
 own check passed (scan shift, four-state reset, insertion and skew across the hierarchy, flat timing in
-both modes, floorplan targets, SLVT share and the lookup round trip on both final netlists). The release
-run, `signoff run --release` at both levels on the same build, also gave `SIGNOFF PASS` at both
-levels, with the recorded figures matched. `signoff/pending` is
-empty. The records are [runs/r14_closing_run.rst](runs/r14_closing_run.rst) and the table in
-[runs/runs.rst](runs/runs.rst). Every figure below comes from r14 on commit 69c0564, whose stages
-repeated r11 (partition) and r13 (top) line for line, so the layout pictures of those runs are this
-run's too (`runs/r13_bfs_engine_final.png`, `runs/r11_bfs_part_final.png`). The commit that records the run
-changes documents only.
+both modes, floorplan targets, SLVT share and the lookup round trip on both final netlists).
+`signoff run --release` at both levels on the same build also gave `SIGNOFF PASS` at both levels,
+with the recorded figures matched. `signoff/pending` is empty. The records are
+[runs/r15_release_run.rst](runs/r15_release_run.rst) and the table in [runs/runs.rst](runs/runs.rst).
+Every figure below comes from r15 on commit 84a4311. Its stages repeated r14, r11 (partition) and r13
+(top) with the same databases, so the layout pictures of those runs are this run's too
+(`runs/r13_bfs_engine_final.png`, `runs/r11_bfs_part_final.png`). The commits after 84a4311 change
+documents only.
 
 Open, and listed in the documents:
 
-- One mutant of the partition's draw survives (the visited summary's full bit of word 203). It changes
-  only the scan time, and the interface gives no scan-time bound to test it against, so it is a listed
-  miss of the testbench (doc/design_review.rst).
 - The engine's Liberty views from `make views` give a latest clock-tree path on `clk` shorter than the
-  earliest (144.0 against 363.3 ps at SS). `report_clock_latency` on the same database reads 345.2 to
-  453.8 ps, so the views' figure comes from `write_timing_model` and is not traced further. The
-  integration notes take the engine's clock latency from the clock report instead.
+  earliest (144.0 against 363.3 ps at SS). `write_timing_model` keeps only the network latency of the
+  latest sink, the SE copy's clock pin, and leaves out the copy's own 295.2 ps. The integration notes
+  give the full figures at each corner, and the views are left as the tool writes them.
 - The SE copy's clock pin is reached at 180.3 ps at SS, 0.3 ps over the plan's 180 ps share for the
   top. The 600 ps limit is met at 491.3 ps.
 - Cell counts are over the estimates and are reported, not cut (table below). The locked limits give
@@ -45,12 +42,12 @@ Open, and listed in the documents:
   of the top at synthesis.
 - Slack on SRAM paths, power and IR drop rest on the SRAM's typical-only view and are estimates.
 
-| target | limit | measured (r14) |
+| target | limit | measured (r15) |
 |---|---|---|
 | neighbor tests per 1000 cycles, local parents | 7920 or more | 8000 (bench `workload`, RTL) |
 | neighbor tests per 1000 cycles, uniform parents | reported only | 5248 (bench `uniform`, RTL) |
 | lookup round trip, worst lane to bank | 8 cycles or less | 7 (RTL, each level's netlist, both netlists linked) |
-| mutants caught, partition draw / engine draw | 85% of 30, 70% of 20 control | 93% and 90% / 100% and 100% |
+| mutants caught, partition draw / engine draw | 85% of 30, 70% of 20 control | 97% and 90% / 100% and 100% |
 | line and branch coverage | 90% | 99.4% and 99.4% (partition), 99.5% and 99.5% (engine) |
 | partition setup at SS, hold at FF | met | +15.8 ps, +8.0 ps |
 | partition insertion delay and skew at SS | 380 ps share, 100 ps | 296.0 ps mean, 33.2 ps |
@@ -93,7 +90,7 @@ make ci            # the test command: lock, design and bench at both levels, pa
 make place-part    # partition through placement, under build/bfs_part
 make place-engine  # top through placement, under build/bfs_engine
 make signoff       # both levels to GDS, the sign-off at both levels with --record, the own checks
-                   # and the hand-off views (about 3.5 hours on 10 threads)
+                   # and the hand-off views (about 4 hours, 8 and 10 threads)
 make checks        # the own checks on the routed levels: scan shift, insertion and skew, flat
                    # timing, floorplan targets, four-state reset, lookup round trip on both netlists
 make views         # hand-off views of both levels under build/views (doc/integration.rst)
