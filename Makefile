@@ -182,22 +182,22 @@ $(PART_BUILD)/stamps/4_scan_odb.sha: FORCE
 
 $(PART_BUILD)/stamps/5_place_odb.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(PART_FLOW)/place.tcl $(PART_FLOW)/stitch.tcl $(PART_FLOW)/libraries.tcl $(PART_SDC) > $@.new
+	@sha256sum $(PART_FLOW)/place.tcl $(PART_FLOW)/stitch.tcl $(PART_FLOW)/libraries.tcl scripts/spare_cells.tcl $(PART_SDC) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(PART_BUILD)/stamps/bfs_part_lef.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(PART_FLOW)/abstract.tcl $(PART_SDC) > $@.new
+	@sha256sum $(PART_FLOW)/abstract.tcl scripts/clock_tree_paths.tcl $(PART_SDC) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(PART_BUILD)/stamps/bfs_part_fast_lib.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(PART_FLOW)/abstract.tcl $(PART_SDC) > $@.new
+	@sha256sum $(PART_FLOW)/abstract.tcl scripts/clock_tree_paths.tcl $(PART_SDC) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(PART_BUILD)/stamps/bfs_part_typical_lib.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(PART_FLOW)/abstract.tcl $(PART_SDC) > $@.new
+	@sha256sum $(PART_FLOW)/abstract.tcl scripts/clock_tree_paths.tcl $(PART_SDC) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ENGINE_BUILD)/stamps/1_synth_v.sha: FORCE
@@ -222,7 +222,7 @@ $(ENGINE_BUILD)/stamps/4_scan_odb.sha: FORCE
 
 $(ENGINE_BUILD)/stamps/5_place_odb.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ENGINE_FLOW)/place.tcl $(ENGINE_FLOW)/stitch.tcl $(ENGINE_FLOW)/libraries.tcl $(ENGINE_SDC) > $@.new
+	@sha256sum $(ENGINE_FLOW)/place.tcl $(ENGINE_FLOW)/stitch.tcl $(ENGINE_FLOW)/libraries.tcl scripts/spare_cells.tcl $(ENGINE_SDC) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ENGINE_BUILD)/stamps/bfs_engine_place_png.sha: FORCE
@@ -285,3 +285,7 @@ include flow/bfs_part/backend.mk
 include flow/bfs_engine/backend.mk
 include scripts/checks.mk
 include scripts/views.mk
+include scripts/eco.mk
+
+# The spare inventory and the base-layer fingerprints are handed over with the views
+views: eco

@@ -15,6 +15,8 @@ proc draw_units {image} {
     {u_noc_port*}
     {u_writeback*}
     {u_ahb_slave* u_reg_cdc* u_regs* u_level_ctrl* u_rst_sync* u_frst_sync*}
+    {DECAP_*}
+    {eco_spare_*}
   }
   foreach group $groups {
     set color [lsearch -exact $groups $group]

@@ -3,7 +3,8 @@ set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "place
 read_db $build/[dict get {place 5_place final final} $stage].odb
 
 # The GUI draws the picture, which a batch session opens and leaves again with gui::show. Routing
-# layers are hidden, since the supply straps cover the block, and each unit's cells are highlighted.
+# layers are hidden, since the supply straps cover the block. Each unit's cells are highlighted, then
+# the decap and last the spare clusters.
 proc draw_units {image} {
   gui::fit
   gui::set_display_controls "Layers/*" visible false
@@ -14,6 +15,8 @@ proc draw_units {image} {
     {u_scanner0* u_scanner1*}
     {u_bank0*}
     {u_bank1*}
+    {DECAP_*}
+    {eco_spare_*}
   }
   foreach group $groups {
     set color [lsearch -exact $groups $group]

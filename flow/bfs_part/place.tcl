@@ -16,6 +16,30 @@ set block [ord::get_db_block]
 remove_buffers
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 
+# SPARE CELLS
+# Clusters of the ECO kit go in among the placed logic before the chains are stitched, so that their
+# flops join a chain. Twelve stand in the channel beside the SRAM pin columns, two a macro on each side,
+# and eighteen on a grid of 19 x 24 um over the logic east of the SRAMs. Every cell of the partition
+# then has a cluster within about 15 um.
+source scripts/spare_cells.tcl
+set clock_net [[$block findBTerm clk] getNet]
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+set spare_sites {}
+foreach y {12.39 33.39 63.75 84.75 115.11 136.11} {
+  lappend spare_sites [list 20.61 $y] [list 37.22 $y]
+}
+foreach y {13.95 38.07 62.19 86.31 110.43 134.55} {
+  foreach x {71.22 90.36 109.50} {
+    lappend spare_sites [list $x $y]
+  }
+}
+set index 0
+foreach site $spare_sites {
+  add_spare_cluster $index {*}$site $clock_net $scan_enable_net
+  incr index
+}
+puts "spare cells: $index clusters"
+
 source flow/bfs_part/stitch.tcl
 
 # REPAIR
@@ -27,6 +51,7 @@ repair_design
 
 # DETAILED PLACEMENT
 detailed_placement
+puts "spare cells: [fix_spare_cells] fixed"
 optimize_mirroring
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
@@ -68,6 +93,9 @@ foreach inst [$block getInsts] {
     continue
   }
   dict incr counts total
+  if {[string match eco_spare_* [$inst getName]]} {
+    dict incr counts spare
+  }
   foreach {kind pattern} {macro fakeram* scan SDFH* gate ICG* slvt *_SL lvt *_L rvt *_R} {
     if {[string match $pattern $master]} {
       dict incr counts $kind
