@@ -23,7 +23,7 @@ report_worst_slack -min
 # path that ends under the margin, the cells of the data path move from RVT or LVT to SLVT. The three
 # thresholds share each cell's layout apart from the implant, so the routing stands. A cell moves only
 # where its hold slack keeps 15 ps at FF. The clock trees keep their cells.
-set margin 5.0
+set margin 10.0
 set hold_floor 15.0
 set swaps {}
 for {set pass 0} {$pass < 6} {incr pass} {

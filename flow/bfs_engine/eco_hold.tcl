@@ -55,7 +55,7 @@ foreach corner {slow fast} {
 # missed it by 12 ps on one of them, at every corner. Each endpoint under the margin gets one hold
 # buffer in front of its D pin. Only the new buffers are legalized, and only the nets that they cut are
 # routed again.
-set margin 5.0
+set margin 8.0
 set hold_cell HB2xp67_ASAP7_75t_R
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -68,6 +68,19 @@ foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_c
 }
 set endpoints [lsort -unique $endpoints]
 puts "[llength $endpoints] endpoints under $margin ps of hold: $endpoints"
+
+# DECAP AROUND THE BUFFERS
+# Decap fills every free site, so it is lifted before the buffers are legalized and put back wherever
+# no buffer took its place. The gaps left beside the buffers get plain fill.
+set decaps {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match DECAP* [$master getName]]} {
+    lappend decaps [list [$inst getName] $master {*}[$inst getLocation] [$inst getOrient] \
+      [$inst getPlacementStatus]]
+    odb::dbInst_destroy $inst
+  }
+}
 
 set fixed {}
 foreach inst [$block getInsts] {
@@ -93,6 +106,41 @@ detailed_placement
 foreach inst $fixed {
   $inst setPlacementStatus PLACED
 }
+
+set buffers {}
+foreach inst [$block getInsts] {
+  if {[string match hold_eco_* [$inst getName]]} {
+    lappend buffers [$inst getBBox]
+  }
+}
+set removed 0
+set removed_area 0.0
+foreach decap $decaps {
+  lassign $decap name master x y orient status
+  set right [expr {$x + [$master getWidth]}]
+  set top [expr {$y + [$master getHeight]}]
+  set taken 0
+  foreach box $buffers {
+    if {$x < [$box xMax] && $right > [$box xMin] && $y < [$box yMax] && $top > [$box yMin]} {
+      set taken 1
+      break
+    }
+  }
+  if {$taken} {
+    incr removed
+    set removed_area [expr {$removed_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    continue
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+}
+global_connect
+set decap_report [format "hold buffers: %d, decap removed at their sites: %d cells, %.2f um2, of %d" \
+  [llength $buffers] $removed $removed_area [llength $decaps]]
+puts $decap_report
+exec echo $decap_report > $build/reports/8_hold_decap.txt
 check_placement
 
 foreach name [lsort -unique $cut] {

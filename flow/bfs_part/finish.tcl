@@ -48,7 +48,7 @@ write_def $build/final.def
 set physical {}
 foreach lib [$db getLibs] {
   foreach master [$lib getMasters] {
-    if {[regexp {^(FILLER|TAPCELL)} [$master getName]]} {
+    if {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} {
       lappend physical [$master getName]
     }
   }

@@ -21,6 +21,64 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# SETUP BY THRESHOLD
+# Extracted wires read slower than the global-route estimate that setup repair used, by 14 ps on the
+# worst path of r15. On every path that ends under the margin at SS, the data path's cells move from
+# RVT or LVT to SLVT, where hold keeps 15 ps through them at FF. The thresholds share each cell's
+# layout, so the routing stands. Clock cells and clock gates keep theirs.
+set setup_margin 20.0
+set hold_floor 15.0
+set swaps {}
+for {set pass 0} {$pass < 6} {incr pass} {
+  set paths [find_timing_paths -path_delay max -slack_max $setup_margin \
+    -group_path_count 1000 -endpoint_path_count 1]
+
+  # Every path is read before any slack is asked for and before any swap, since both leave the paths
+  # found earlier invalid
+  set drivers {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output" && ![get_property $pin is_clock]} {
+        lappend drivers $pin
+      }
+    }
+  }
+  set chosen {}
+  foreach pin [lsort -unique $drivers] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> base vt] || [string match ICG* $base]} {
+      continue
+    }
+    set hold [get_property $pin slack_min]
+    if {$hold eq "INF" || $hold < $hold_floor} {
+      continue
+    }
+    dict set chosen $inst ${base}_ASAP7_75t_SL
+  }
+  dict for {inst master} $chosen {
+    $inst swapMaster [$db findMaster $master]
+    lappend swaps [list [$inst getName] $master]
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/7_route.spef
+  }
+  puts "setup pass $pass: [llength $paths] endpoints under $setup_margin ps, [dict size $chosen] cells moved to SLVT"
+  if {[dict size $chosen] == 0} {
+    break
+  }
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 # HOLD BY THRESHOLD
 # Extracted wires read a few picoseconds apart from the global-route estimate that hold repair used. A
 # path that ends under 15 ps of hold slack is slowed by moving one of its cells from LVT or SLVT to RVT.
@@ -30,7 +88,6 @@ report_worst_slack -min -digits 1
 # worst SRAM data path, at least +5.6 ps alone, read -4.3 ps at FF across both levels.
 set margin 15.0
 set setup_floor 40.0
-set swaps {}
 for {set pass 0} {$pass < 6} {incr pass} {
   set paths [find_timing_paths -path_delay min -slack_max $margin \
     -group_path_count 1000 -endpoint_path_count 1]

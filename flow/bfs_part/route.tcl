@@ -52,6 +52,35 @@ write_db $build/7_grt.odb
 # so that a rule added to the LEF would show here.
 check_antennas -report_file $build/reports/7_grt_antennas.rpt
 
+# DECAP
+# Free sites take decap cells ahead of detailed routing, so that the router sees their M1 shapes. Each
+# threshold has its own, so that a gap takes the implant of its neighbours. The placer fills a row only
+# to the last site, and every decap is an even number of sites wide, so plain fill closes each gap in
+# the same step and is taken out again. It goes back in after routing.
+filler_placement -prefix DECAP_ [concat {*}[lmap vt {L R SL} {
+  list DECAPx10_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt \
+    DECAPx1_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}]]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+check_placement
+global_connect
+set decap_count 0
+set decap_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[string match DECAP* [$master getName]]} {
+    incr decap_count
+    set decap_area [expr {$decap_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+}
+set decap_report [format "decap: %d cells, %.1f um2" $decap_count $decap_area]
+puts $decap_report
+exec echo $decap_report > $build/reports/7_route_decap.txt
+
 # DETAILED ROUTE
 detailed_route -output_drc $build/reports/7_route_drc.rpt -output_maze $build/reports/7_route_maze.log -verbose 1
 check_antennas -report_file $build/reports/7_route_antennas.rpt
