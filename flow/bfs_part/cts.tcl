@@ -31,6 +31,20 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
 
+# PORT BUFFER
+# The builder puts its root at the sinks' centre, about 120 um from the clock pin, so the top would
+# drive that wire through the pin. A timing view gives the pin one lumped load, which in r15 set the
+# top's slew at the SE copy's pin 4 ps apart from flat timing and its latest clock path 1.2 ps apart.
+# A buffer beside the pin takes the wire, and the pin then sees one cell input.
+set port_loads [get_pins -of_objects [get_nets clk] -filter "direction == input"]
+insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net clk -load_pins $port_loads -location {120.5 145.5} \
+  -buffer_name clkbuf_port -net_name clknet_port
+set port_terms [[[$block findBTerm clk] getNet] getITerms]
+if {[llength $port_terms] != 1} {
+  error "the clock pin drives [llength $port_terms] cells after the port buffer"
+}
+[[[[lindex $port_terms 0] getInst] findITerm Y] getNet] setSigType CLOCK
+
 # Nets of the free-running tree, reached from the clock pin through buffers alone, and its leaves
 set free_nets [list [[$block findBTerm clk] getNet]]
 set leaves {}
