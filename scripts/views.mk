@@ -14,8 +14,8 @@ VIEWS_PART_FILES = $(addprefix $(VIEWS_PART)/bfs_part,.gds .lef .v .spef _pins.t
 VIEWS_ENGINE_FILES = $(addprefix $(VIEWS_ENGINE)/bfs_engine,.gds .lef .v .spef _pins.txt _pin_groups.txt \
                        $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib) $(foreach mode,$(VIEWS_MODES),_$(mode).sdc))
 
-.PHONY: views views-part views-engine
-views: $(VIEWS_BUILD)/views_check.txt
+.PHONY: views views-part views-engine views-latency
+views: $(VIEWS_BUILD)/views_check.txt $(VIEWS_BUILD)/latency_check.txt
 views-part: $(VIEWS_PART_FILES)
 views-engine: $(VIEWS_ENGINE_FILES)
 
@@ -49,7 +49,9 @@ views_sha = $(VIEWS_BUILD)/stamps/$(subst /,+,$(1)).sha
 VIEWS_STAMPED := $(PART_FLOW)/abstract.tcl $(PART_FLOW)/libraries.tcl \
                  $(ENGINE_FLOW)/abstract.tcl $(ENGINE_FLOW)/libraries.tcl \
                  $(foreach level,bfs_part bfs_engine,$(foreach mode,$(VIEWS_MODES),constraints/$(level)_$(mode).sdc)) \
-                 scripts/views_sdc.tcl scripts/views_netlist.tcl scripts/pin_order.tcl /opt/signoff/sdc.tcl
+                 scripts/views_sdc.tcl scripts/views_netlist.tcl scripts/pin_order.tcl /opt/signoff/sdc.tcl \
+                 scripts/clock_tree_paths.tcl scripts/clock_tree_reference.tcl scripts/flat_design.tcl \
+                 scripts/write_netlist.tcl
 
 define views_sha_rule
 $(call views_sha,$(1)): FORCE
@@ -69,7 +71,7 @@ $(foreach file,$(VIEWS_STAMPED),$(eval $(call views_sha_rule,$(file))))
 # command line, and CI gives as 5_place.
 VIEWS_PART_ABSTRACT = $(VIEWS_PART_DB) $(call views_sha,$(PART_FLOW)/abstract.tcl) \
                       $(call views_sha,$(PART_FLOW)/libraries.tcl) $(call views_sha,constraints/bfs_part_func.sdc) \
-                      $(call views_sha,/opt/signoff/sdc.tcl)
+                      $(call views_sha,/opt/signoff/sdc.tcl) $(call views_sha,scripts/clock_tree_paths.tcl)
 
 define views_part_abstract
 @$(call views_require,$(PART_BUILD)/final.odb $(PART_BUILD)/final.spef)
@@ -96,7 +98,8 @@ $(VIEWS_PART)/bfs_part_typical.lib $(VIEWS_PART)/bfs_part_fast.lib : $(VIEWS_PAR
 # that each corner's engine view times the copies by the partition's view of that corner
 VIEWS_ENGINE_ABSTRACT = $(VIEWS_ENGINE_DB) $(call views_sha,$(ENGINE_FLOW)/abstract.tcl) \
                         $(call views_sha,$(ENGINE_FLOW)/libraries.tcl) $(call views_sha,$(PART_FLOW)/libraries.tcl) \
-                        $(call views_sha,constraints/bfs_engine_func.sdc) $(call views_sha,/opt/signoff/sdc.tcl)
+                        $(call views_sha,constraints/bfs_engine_func.sdc) $(call views_sha,/opt/signoff/sdc.tcl) \
+                        $(call views_sha,scripts/clock_tree_paths.tcl)
 
 define views_engine_abstract
 $(VIEWS_ENV) ENGINE_ODB=$(ENGINE_BUILD)/final.odb ENGINE_SPEF=$(ENGINE_BUILD)/final.spef \
@@ -150,3 +153,53 @@ $(eval $(call views_level,bfs_engine,$(ENGINE_BUILD),$(VIEWS_ENGINE),$(VIEWS_ENG
 # runs on every call.
 $(VIEWS_BUILD)/views_check.txt : $(VIEWS_PART_FILES) $(VIEWS_ENGINE_FILES) FORCE
 	python3 scripts/views_check.py --views $(VIEWS_BUILD) --part-build $(PART_BUILD) --out $@
+
+# CLOCK LATENCY
+# The clock-tree paths of every view against the routed trees, timed at gate level with the extracted
+# parasitics under the views' own settings: the SDC's input slew for a timing view and each input slew
+# of the partition's tables, no source latency and no derate. The top links both levels flat. One
+# session a corner.
+VIEWS_LATENCY := $(VIEWS_BUILD)/latency
+VIEWS_LATENCY_CORNERS := SS TT FF
+VIEWS_STA = sta -threads $(THREADS) -no_init -exit
+VIEWS_LATENCY_REFERENCES = $(foreach level,bfs_part bfs_engine,\
+                             $(foreach corner,$(VIEWS_LATENCY_CORNERS),$(VIEWS_LATENCY)/$(level)_$(corner).txt))
+
+views-latency: $(VIEWS_BUILD)/latency_check.txt
+
+# Netlists written from the routed databases, whose names match the SPEF
+$(VIEWS_LATENCY)/bfs_part.v : $(VIEWS_PART_DB) $(call views_sha,scripts/write_netlist.tcl)
+	@mkdir -p $(@D)
+	CHECK_ODB=$(PART_BUILD)/final.odb CHECK_NETLIST=$@ $(OPENROAD) scripts/write_netlist.tcl \
+	  2>&1 | tee $(VIEWS_LOGS)/bfs_part_latency_netlist.log
+
+$(VIEWS_LATENCY)/bfs_engine.v : $(VIEWS_ENGINE_DB) $(call views_sha,scripts/write_netlist.tcl)
+	@mkdir -p $(@D)
+	CHECK_ODB=$(ENGINE_BUILD)/final.odb CHECK_NETLIST=$@ $(OPENROAD) scripts/write_netlist.tcl \
+	  2>&1 | tee $(VIEWS_LOGS)/bfs_engine_latency_netlist.log
+
+VIEWS_LATENCY_SCRIPTS = $(call views_sha,scripts/clock_tree_reference.tcl) $(call views_sha,scripts/flat_design.tcl)
+
+# The partition's reference is also taken at each input slew of its view's tables, which the view's
+# script lists
+$(VIEWS_LATENCY)/bfs_part_%.txt : $(VIEWS_LATENCY)/bfs_part.v $(VIEWS_PART_DB) $(VIEWS_LATENCY_SCRIPTS) \
+    $(call views_sha,scripts/clock_tree_paths.tcl) $(call views_sha,constraints/bfs_part_func.sdc) \
+    $(call views_sha,/opt/signoff/sdc.tcl)
+	$(VIEWS_ENV) LEVEL=bfs_part CORNER=$* PART_NETLIST=$< PART_SPEF=$(PART_BUILD)/final.spef REFERENCE=$@ \
+	  $(VIEWS_STA) scripts/clock_tree_reference.tcl > $(VIEWS_LOGS)/bfs_part_$*_latency.log 2>&1 \
+	  || { grep -E '^(FAIL|Error)' $(VIEWS_LOGS)/bfs_part_$*_latency.log; exit 1; }
+	@grep -E '^bfs_part ' $(VIEWS_LOGS)/bfs_part_$*_latency.log
+
+$(VIEWS_LATENCY)/bfs_engine_%.txt : $(VIEWS_LATENCY)/bfs_part.v $(VIEWS_LATENCY)/bfs_engine.v $(VIEWS_PART_DB) \
+    $(VIEWS_ENGINE_DB) $(VIEWS_LATENCY_SCRIPTS) $(call views_sha,constraints/bfs_engine_func.sdc) \
+    $(call views_sha,/opt/signoff/sdc.tcl)
+	$(VIEWS_ENV) LEVEL=bfs_engine CORNER=$* PART_NETLIST=$(VIEWS_LATENCY)/bfs_part.v \
+	  ENGINE_NETLIST=$(VIEWS_LATENCY)/bfs_engine.v PART_SPEF=$(PART_BUILD)/final.spef \
+	  ENGINE_SPEF=$(ENGINE_BUILD)/final.spef REFERENCE=$@ \
+	  $(VIEWS_STA) scripts/clock_tree_reference.tcl > $(VIEWS_LOGS)/bfs_engine_$*_latency.log 2>&1 \
+	  || { grep -E '^(FAIL|Error)' $(VIEWS_LOGS)/bfs_engine_$*_latency.log; exit 1; }
+	@grep -E '^(bfs_engine |SS:|TT:|FF:)' $(VIEWS_LOGS)/bfs_engine_$*_latency.log
+
+# It runs on every call and fails on a difference over 1 ps
+$(VIEWS_BUILD)/latency_check.txt : $(VIEWS_LATENCY_REFERENCES) $(VIEWS_PART_FILES) $(VIEWS_ENGINE_FILES) FORCE
+	python3 scripts/clock_tree_check.py --views $(VIEWS_BUILD) --references $(VIEWS_LATENCY) --out $@

@@ -42,6 +42,16 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name bfs_engine_$corner -cell_name bfs_engine \
   $::env(VIEWS_OUT)/bfs_engine_$corner.lib
 
+# The copies' own trees, from the partition's view, join the clk tree paths. Each copy's path is a
+# table over the slew at its clock pin, read at the slew listed here.
+foreach copy [get_cells -filter "ref_name == bfs_part" *] {
+  set pin [get_pins [get_full_name $copy]/clk]
+  puts [format "clock pin %s: slew %.2f ps rising, %.2f ps falling" [get_full_name $pin] \
+    [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+}
+source scripts/clock_tree_paths.tcl
+write_clock_tree_paths $::env(VIEWS_OUT)/bfs_engine_$corner.lib
+
 # PHYSICAL VIEW
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_OUT)/bfs_engine.lef

@@ -25,6 +25,13 @@ if {$clock_tree_built} {
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name bfs_part_$corner -cell_name bfs_part $build/bfs_part_$corner.lib
 
+# The placed stage's ideal clock keeps the clock-tree paths that the tool writes. A routed tree's
+# paths become tables over the slew at the clock pin, since each copy at the top sees its own.
+if {$clock_tree_built} {
+  source scripts/clock_tree_paths.tcl
+  write_clock_tree_paths $build/bfs_part_$corner.lib $clock_tree_path_slews
+}
+
 # PHYSICAL VIEW
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/bfs_part.lef
