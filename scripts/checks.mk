@@ -192,6 +192,19 @@ checks-fail:
 	sed 's/\.Y(lq_valid\[0\]))/.Y())/' $(BAD_DIR)/bfs_part_final.v > $(BAD_DIR)/bfs_part_lookup_open.v
 	! cmp -s $(BAD_DIR)/bfs_part_final.v $(BAD_DIR)/bfs_part_lookup_open.v
 
+	@# A top SPEF without the first net that a standard cell drives, whose driver is then bare
+	@$(call require,$(ENGINE_SPEF),the annotation check's bad input is a copy of the top's SPEF)
+	rm -rf $(BAD_DIR)/one_net $(BAD_DIR)/bfs_engine_one_net.driver
+	awk -v record=$(BAD_DIR)/bfs_engine_one_net.driver ' \
+	  /^\*D_NET/ { inside = 1; held = ""; driver = "" } \
+	  !inside { if ($$1 ~ /^\*[0-9]+$$/) name[$$1] = $$2; print; next } \
+	  { held = held $$0 "\n" } \
+	  $$1 == "*I" && $$3 == "O" && $$4 == "*D" && $$5 ~ /_ASAP7_75t_/ { \
+	    split($$2, pin, ":"); if (name[pin[1]] ~ /^[A-Za-z0-9_]+$$/) driver = name[pin[1]] "/" pin[2] } \
+	  /^\*END/ { inside = 0; if (driver != "" && !dropped) { dropped = 1; print driver > record } else printf "%s", held }' \
+	  $(ENGINE_SPEF) > $(BAD_DIR)/bfs_engine_one_net.spef
+	test -s $(BAD_DIR)/bfs_engine_one_net.driver
+
 	@wrong=""; \
 	echo "== check-scan on a chain cut by a tied scan input"; \
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/scan_shift.py --top bfs_part --chains 4 \
@@ -207,6 +220,15 @@ checks-fail:
 	$(MAKE) --no-print-directory check-flat-timing PART_FINAL=$(BAD_PART_PLACED) ENGINE_FINAL=$(BAD_ENGINE_PLACED) \
 	  PART_SPEF=$(BAD_DIR)/bfs_part.spef ENGINE_SPEF=$(BAD_DIR)/bfs_engine.spef CHECKS_BUILD=$(BAD_DIR) \
 	  FLAT_MODES=func FLAT_CORNERS=SS && wrong="$$wrong flat_timing"; \
+	echo "== check-flat-timing on a top SPEF without the net of $$(cat $(BAD_DIR)/bfs_engine_one_net.driver)"; \
+	log=$(BAD_DIR)/one_net/final/timing_func_SS.log; \
+	if $(MAKE) --no-print-directory check-flat-timing ENGINE_SPEF=$(BAD_DIR)/bfs_engine_one_net.spef \
+	    CHECKS_BUILD=$(BAD_DIR)/one_net FLAT_MODES=func FLAT_CORNERS=SS; then \
+	  wrong="$$wrong flat_annotation"; \
+	elif [ "$$(grep -c '^FAIL' $$log)" != 1 ] || ! grep -qF "FAIL $$(cat $(BAD_DIR)/bfs_engine_one_net.driver) (" $$log; then \
+	  echo "FAIL the flat check rejected the SPEF without its net for another reason"; \
+	  wrong="$$wrong flat_annotation"; \
+	fi; \
 	echo "== check-floorplan-targets on SLVT cells and wider channels"; \
 	$(MAKE) --no-print-directory check-floorplan-targets PART_LATEST=$(BAD_DIR)/bfs_part_slvt.odb \
 	  ENGINE_LATEST=$(BAD_DIR)/bfs_engine_channel.odb && wrong="$$wrong floorplan_targets"; \

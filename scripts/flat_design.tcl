@@ -34,30 +34,126 @@ foreach copy $copies {
   read_spef -path [get_full_name $copy] $::env(PART_SPEF)
 }
 
-# A few port nets that write_verilog splits by assign statements stay partly annotated, so only a
-# larger count shows a SPEF that belongs to another netlist. The tree builder's dummy loads drive no
-# net and are left out of the count.
+# PARASITIC ANNOTATION
+# Every driver on a net carries parasitics, except those that the list names by a regular expression
+# over the full name, with the reason on the same line. Outputs without a net, the tree builder's
+# dummy loads and the open outputs of the spare cells, are counted apart.
+set listing scripts/flat_unannotated.txt
+if {![file exists $listing]} {
+  puts "FAIL missing $listing, the list of drivers that may lack parasitics"
+  exit 1
+}
+set reasons {}
+set matches {}
+set number 0
+set file [open $listing]
+foreach line [split [read $file] "\n"] {
+  incr number
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  if {![regexp {^(\S+)\s+(\S.*)$} $line -> pattern reason] || [catch {regexp -- $pattern ""}]} {
+    puts "FAIL line $number of $listing is not a regular expression followed by a reason"
+    exit 1
+  }
+  dict set reasons $pattern $reason
+  dict set matches $pattern 0
+}
+close $file
+
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated} $annotation -> none partly]} {
-  puts "FAIL unreadable annotation report: $annotation"
-  exit 1
-}
-set floating 0
+set section ""
+set names {unannotated {} partial {}}
+set counts {}
 foreach line [split $annotation "\n"] {
   set name [string trim $line]
-  if {$name eq "" || [string match Found* $name]} {
+  if {$name eq ""} {
     continue
   }
-  set pin [get_pins -quiet $name]
-  if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
-    incr floating
+  if {[regexp {^Found (\d+) unannotated drivers\.$} $name -> count]} {
+    set section unannotated
+    dict set counts unannotated $count
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $name -> count]} {
+    set section partial
+    dict set counts partial $count
+  } elseif {$section eq ""} {
+    puts "FAIL unparsed line in the annotation report: $name"
+    exit 1
+  } else {
+    dict lappend names $section $name
   }
 }
-set none [expr {$none - $floating}]
-puts "$corner: [llength [get_cells -hierarchical *]] cells, $none drivers unannotated and $partly partly, $floating dummy loads without a net"
-if {$none + $partly > 100} {
-  puts "FAIL [expr {$none + $partly}] drivers lack parasitics"
+foreach section {unannotated partial} {
+  if {![dict exists $counts $section] || [dict get $counts $section] != [llength [dict get $names $section]]} {
+    puts "FAIL the annotation report does not list its $section drivers as counted"
+    exit 1
+  }
+}
+
+# Sorting the drivers
+set floating 0
+set listed {}
+set unlisted {}
+foreach section {unannotated partial} {
+  foreach name [dict get $names $section] {
+    set pin [get_pins -quiet $name]
+    if {$section eq "unannotated" && $pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+      incr floating
+      continue
+    }
+    set found ""
+    foreach pattern [dict keys $reasons] {
+      if {[regexp -- "^(?:$pattern)\$" $name]} {
+        set found $pattern
+        break
+      }
+    }
+    if {$found eq ""} {
+      lappend unlisted $section $name
+    } else {
+      dict incr matches $found
+      lappend listed $name [dict get $reasons $found]
+    }
+  }
+}
+set none [expr {[llength [dict get $names unannotated]] - $floating}]
+set partly [llength [dict get $names partial]]
+puts "$corner: [llength [get_cells -hierarchical *]] cells, $none drivers unannotated and $partly partly,\
+  [expr {[llength $listed] / 2}] of them listed, $floating outputs without a net"
+foreach {name reason} $listed {
+  puts "listed $name: $reason"
+}
+dict for {pattern count} $matches {
+  if {$count == 0} {
+    puts "unused list entry $pattern"
+  }
+}
+
+# Unlisted drivers
+# Only the first 20 are described, since a SPEF of another netlist leaves nearly every driver bare
+set shown 0
+foreach {section name} $unlisted {
+  if {[incr shown] > 20} {
+    break
+  }
+  set pin [get_pins -quiet $name]
+  set port [get_ports -quiet $name]
+  if {$pin ne ""} {
+    set what "[get_property [get_cells -of_objects $pin] ref_name] on net [get_full_name [get_nets -of_objects $pin]]"
+  } elseif {$port ne ""} {
+    set what "[get_property $port direction] port"
+  } else {
+    set what "not found in the netlist"
+  }
+  set lack [expr {$section eq "unannotated" ? "no parasitics" : "parasitics on part of its net only"}]
+  puts "FAIL $name ($what) has $lack and is not listed in $listing"
+}
+if {$shown > 20} {
+  puts "FAIL [expr {[llength $unlisted] / 2 - 20}] more drivers lack parasitics and are not listed"
+}
+if {[llength $unlisted]} {
   exit 1
 }
