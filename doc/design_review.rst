@@ -191,3 +191,30 @@ clear, and BUSY covers both banks' INIT passes and every scanner until it has pa
 with no read outstanding. Reset clears the scanner. Neither state can therefore be reached from the
 engine's ports. In the comparison, every port agreed in every cycle of the twelve runs for both
 mutations.
+
+ECO readiness
+-------------
+
+The plan for spare cells, decap and the hand-off views of release 1.1 was read against the flow as
+released 1.0, before any of it was built. Each finding was fixed in the plan and in the flow.
+
+====  =================================================  ========  ==================================================  ==================================
+id    failing case                                       severity  fix                                                 covered by
+====  =================================================  ========  ==================================================  ==================================
+E1    The stitch takes every SDFH into a chain and       high      spare flops are SDFH with SE on ``scan_en``,        ``make checks`` scan shift on
+      rewires only SI and QN, so a spare flop with SE              inserted before the stitch and joined to a chain    the 1.1 layout, spare inventory
+      tied low loads its tied D in shift and the chain             of their domain, with only D tied                   (SE and SI of every spare flop)
+      breaks
+E2    With every free site filled with decap, the top's  high      the hold ECO lifts the decap, legalizes its         hold ECO stage of the 1.1 run
+      hold ECO finds no gap wide enough for a buffer               buffers, and puts back every decap that no buffer   and its count of decap removed
+      beside its D pin                                             overlaps; plain fill closes the gaps
+E3    Every top spare flop on ``clk``, so a fix in the   medium    the two clusters nearest the ``fclk`` flops carry   spare inventory (clock of each
+      AHB slave makes an unsynchronized crossing                   ``fclk`` flops in the ``fclk`` chain                spare flop), crossings at sign-off
+E4    A fix into an SRAM input needs about 50 ps of      medium    two ``HB4xp67`` per cluster, and clusters beside    spare inventory (each cluster's
+      hold at FF, which two ``BUFx2`` do not give, and             the macro pin columns                               distance from the nearest macro
+      a metal-only change cannot swap a threshold                                                                      pin)
+E5    The views check would read the copies' latency     medium    the reference is the flat design under the views'   ``make views`` clock-tree path
+      from the partition's own view, never compared                settings (input slew, no source latency, no         check, seen failing on release
+      with its routed tree                                         derate), and the partition's view is checked the    1.0's views
+                                                                   same way
+====  =================================================  ========  ==================================================  ==================================

@@ -274,6 +274,59 @@ partition should be near 19,000. LOOKUPS is the sizing parameter. Cells are coun
 synthesis and at the first placement, and LOOKUPS is then set within its range to come nearest the
 estimate.
 
+Spare cells and decap
+---------------------
+
+Both levels carry spare cells, so that a change of function after tape-out can be made in the metal and
+via layers alone. A metal-only change cannot swap a threshold, which is an implant layer, so the kit
+brings its own hold delay cells. Every spare is RVT.
+
+=============  ======================================================  =====
+role           cell                                                    count
+=============  ======================================================  =====
+scan flop      ``SDFHx1``                                              2
+hold delay     ``HB4xp67``                                             2
+inverter       ``INVx1``, ``INVx4``                                    2
+buffer         ``BUFx2``, ``BUFx4``                                    2
+gate           ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``,          7
+               ``XOR2x1``, ``AOI22x1``, ``OAI22x1``
+tie low        ``TIELOx1``                                             2
+=============  ======================================================  =====
+
+A cluster of these 17 cells takes two rows, 5.3 and 2.6 um long, and 2.14 um2. Its instances are named
+``eco_spare_c<N>_<role>``. Every data and gate input is on one of the two tie cells (14 and 12 loads),
+and every output but the flops' QN is open. The flops' clock pins are on the clock root of their domain
+before the tree is built, so the tree builder takes them like any other flop, and their scan enables are
+on ``scan_en``. The clusters are placed after global placement, among the placed logic, and the chain
+stitch then takes their flops into a chain of their domain. They are fixed at the first legalization.
+
+A fix at 1.0 GHz can afford about 20 um of unbuffered wire, so every logic cell should have a cluster
+within that distance. On a grid of pitch ``px`` by ``py`` the farthest cell lies half a diagonal from a
+cluster.
+
+* Partition: the logic fills the 24 um between the SRAM halos and the 57.5 um east of bank 1, both
+  144.7 um tall. The channel takes two columns of six clusters, one beside each bank's pin column, two
+  clusters a macro, so that a hold fix into an SRAM input finds delay cells 3 um from the halo. East of
+  the SRAMs a grid of three columns 19.1 um apart and six rows 24.1 um apart leaves no cell more than
+  15.4 um from a cluster. The 30 clusters hold 510 cells, 1.9% of about 27,000 placed cells, and serve
+  all four copies.
+* Top: the spine is 50.1 um wide and 307.8 um tall. Three columns 16.7 um apart and twelve rows 25.7 um
+  apart leave no cell more than 15.3 um from a cluster. The outer columns stand 5.7 um from the copies'
+  pin edges. Sites in the NoC port's group, the middle half of its registers in x and in y after global
+  placement, are dropped, which leaves the group's centre 21 um from the nearest cluster. The two clusters nearest the centre of the ``fclk`` flops carry their flops on
+  ``fclk`` and in the ``fclk`` chain, so that a fix in the AHB slave makes no new crossing.
+
+No cluster stands in a macro's halo, in the 11.88 um channels or on the clock trunk, which runs in the
+western channel and branches at the die centre, 12.8 um from the nearest cluster.
+
+Decap fills the free rows of both levels after global routing and its repairs and before detailed
+routing, so that the router sees its M1 shapes. Each gap takes the widest decap that fits, at the
+threshold of its neighbours. Gaps narrower than ``DECAPx1`` (0.216 um) take plain fill after routing,
+as before. The top's hold buffers are added on the routed layout, so that step lifts the decap, places
+the buffers and puts back every decap that no buffer overlaps. Plain fill then closes the gaps. The
+kit's Liberty has no decap cells, so decap is reported by count and area. Spares count as placed cells
+and in utilization, and decap, fill and taps count in neither.
+
 RTL freeze
 ----------
 
