@@ -32,10 +32,14 @@ for {set pass 0} {$pass < 6} {incr pass} {
 
   # Every path is read before any slack is asked for and before any swap, since both leave the paths
   # found earlier invalid
+  # A port at either end of a path is left out, since asking for its properties crashes the session
   set drivers {}
   foreach path $paths {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
+      if {[string first / [get_full_name $pin]] < 0} {
+        continue
+      }
       if {[get_property $pin direction] eq "output" && ![get_property $pin is_clock]} {
         lappend drivers $pin
       }

@@ -62,9 +62,19 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M3 0.2
 global_route -start_incremental
 
+# An output port cannot take a buffer in front of its pin here, so one under the margin is only reported
 set endpoints {}
+set ports {}
 foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100 -endpoint_path_count 1] {
-  lappend endpoints [get_full_name [get_property $path endpoint]]
+  set name [get_full_name [get_property $path endpoint]]
+  if {[string first / $name] < 0} {
+    lappend ports $name
+  } else {
+    lappend endpoints $name
+  }
+}
+if {[llength $ports]} {
+  puts "output ports under $margin ps of hold, left as they are: [lsort -unique $ports]"
 }
 set endpoints [lsort -unique $endpoints]
 puts "[llength $endpoints] endpoints under $margin ps of hold: $endpoints"
