@@ -92,6 +92,7 @@ report_worst_slack -min -digits 1
 # worst SRAM data path, at least +5.6 ps alone, read -4.3 ps at FF across both levels.
 set margin 15.0
 set setup_floor 40.0
+set held {}
 for {set pass 0} {$pass < 6} {incr pass} {
   set paths [find_timing_paths -path_delay min -slack_max $margin \
     -group_path_count 1000 -endpoint_path_count 1]
@@ -117,7 +118,8 @@ for {set pass 0} {$pass < 6} {incr pass} {
     foreach pin $pins {
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       set master [[$inst getMaster] getName]
-      if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base vt] || [string match ICG* $base]} {
+      if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base vt] || [string match ICG* $base]
+          || $inst in $held} {
         continue
       }
       set setup [get_property $pin slack_max]
@@ -128,7 +130,9 @@ for {set pass 0} {$pass < 6} {incr pass} {
       break
     }
   }
+  set original {}
   dict for {inst master} $chosen {
+    dict set original $inst [[$inst getMaster] getName]
     $inst swapMaster [$db findMaster $master]
     lappend swaps [list [$inst getName] $master]
   }
@@ -136,8 +140,37 @@ for {set pass 0} {$pass < 6} {incr pass} {
   foreach corner {slow fast} {
     read_spef -corner $corner $build/7_route.spef
   }
-  puts "hold pass $pass: [llength $paths] endpoints under $margin ps, [dict size $chosen] cells moved to RVT"
-  if {[dict size $chosen] == 0} {
+
+  # Several swaps on one path each kept the setup floor alone, and together took a clock-gate enable
+  # 25 ps under the setup margin. A swap on a path that is now under the margin is undone, and its
+  # cell is held at its threshold from then on.
+  set undone {}
+  foreach path [find_timing_paths -path_delay max -slack_max $setup_margin \
+      -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[string first / [get_full_name $pin]] < 0} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[dict exists $original $inst]} {
+        dict set undone $inst [dict get $original $inst]
+      }
+    }
+  }
+  dict for {inst master} $undone {
+    $inst swapMaster [$db findMaster $master]
+    lappend swaps [list [$inst getName] $master]
+    lappend held $inst
+  }
+  if {[dict size $undone]} {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $build/7_route.spef
+    }
+  }
+  puts "hold pass $pass: [llength $paths] endpoints under $margin ps, [dict size $chosen] cells moved to RVT,\
+    [dict size $undone] moved back for setup"
+  if {[dict size $chosen] == [dict size $undone]} {
     break
   }
 }

@@ -26,8 +26,10 @@ report_worst_slack -min -digits 1
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+# Extraction read an input path's hold 3.7 ps under the global-route estimate, where every cell was
+# RVT already and no threshold swap could help, so hold is repaired to 12 ps here
 unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
-repair_timing -hold -hold_margin 6 -verbose
+repair_timing -hold -hold_margin 12 -verbose
 set_dont_use {*xp*_ASAP7*}
 global_route -start_incremental
 detailed_placement
