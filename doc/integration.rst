@@ -9,6 +9,11 @@ both levels, passed every own check (``make checks``) and wrote the views (``mak
 repeated the partition's run r11 and the top's run r13, with the same databases, so the figures below,
 quoted from those runs, are the figures of r15 (records in ``runs/``).
 
+Release 1.1 adds spare cells and decap to both levels and corrects the clock-tree paths of the timing
+views. The flow at the head of the repository builds it, but no run of it has yet finished both levels
+(r16 built the partition only). The sections on spare cells and decap and the view files that
+``make views`` adds describe that flow, and every other figure here is release 1.0's.
+
 Outline and orientations
 ------------------------
 
@@ -328,6 +333,54 @@ engine power                     176.9 mW on the workload at TT (r13), estimate
 The SRAM columns draw about 2.5 W/mm2 against about 1.6 W/mm2 for the die, which is why a row of bumps
 stands over each column.
 
+Spare cells and decap
+---------------------
+
+Both levels carry clusters of spare cells for a change after tape-out that leaves the base layers as
+they are. Every cluster holds the same 17 RVT cells, named ``eco_spare_c<N>_<role>``.
+
+=============  ======================  ======================================================
+role           cell                    connection
+=============  ======================  ======================================================
+flop0, flop1   ``SDFHx1``              CLK on the domain's clock tree, SE on ``scan_en``, SI
+                                       and QN in a chain of that domain, D tied low
+hold0, hold1   ``HB4xp67``             input tied low, output open
+inv1, inv4     ``INVx1``, ``INVx4``    the same
+buf2, buf4     ``BUFx2``, ``BUFx4``    the same
+nand2, nor2,   ``NAND2x1``,            the same
+and2, or2,     ``NOR2x1``, ``AND2x2``,
+xor2, aoi22,   ``OR2x2``, ``XOR2x1``,
+oai22          ``AOI22x1``,
+               ``OAI22x1``
+tie0, tie1     ``TIELOx1``             drive the inputs above, 14 and 12 loads
+=============  ======================  ======================================================
+
+============  ========  ======  ===========  ==========================================
+level         clusters  cells   area, um2    spare flops
+============  ========  ======  ===========  ==========================================
+bfs_part      30        510     64.3         60 on ``clk``, in the four chains
+bfs_engine    34        578     72.9         64 on ``clk`` in chains 16 to 19, 4 on ``fclk``
+                                             in chain 20 (clusters 0 and 1)
+============  ========  ======  ===========  ==========================================
+
+The counts are those of r16, whose partition and top placement ran on the 1.1 flow. Every copy of the
+partition holds its own 30 clusters, so the engine has 154 clusters and 2,618 spare
+cells in all. The clusters and their spacing are derived in :doc:`plan`. ``make views`` writes each
+level's inventory (``bfs_part_spares.txt``, ``bfs_engine_spares.txt``) from the routed database: every
+spare with its cluster, master, location, orientation and clock, each cluster's centre with its
+distance from the nearest macro pin, and a summary. The script that writes it
+(``scripts/spare_inventory.tcl``) fails on a cluster that lacks a role, a spare that is not fixed or
+lies in a macro's outline or a placement blockage, an input other than CLK, SE and SI off the
+cluster's tie cells, a connected output other than a flop's QN, a flop whose SE does not reach
+``scan_en`` or whose SI is not driven, and a flop whose clock does not reach ``clk`` or ``fclk``. The
+routed pictures in ``runs/`` mark the spares and the decap.
+
+Decap fills the free rows of both levels from global routing on, and plain fill the rest: 30,083
+decap cells (6,703.1 um2) in the partition of r16 and 49,542 (11,620.0 um2) at the top before its
+detailed route. A later change that adds a cell takes the decap at its site first, as the top's hold
+buffer step does. The kit's Liberty and LEF give no capacitance for the decap cells, so decap is given
+by count and area only.
+
 Port budgets
 ------------
 
@@ -416,7 +469,11 @@ file (in bfs_part/, bfs_engine/)    made by                                     
                                     input slew of 40 ps in place of the driving
                                     cell, source latency zero. The engine's views
                                     time the copies by the partition's view of the
-                                    same corner
+                                    same corner. The clock-tree paths are then
+                                    rewritten from ``report_clock_latency
+                                    -include_internal_latency`` without derates
+                                    (``scripts/clock_tree_paths.tcl``), as tables
+                                    over the clock pin's slew in the partition
 ``*.v``                             ``write_verilog`` of the routed database        -
                                     without taps and fill
                                     (``scripts/views_netlist.tcl``); the engine's
@@ -433,6 +490,21 @@ file (in bfs_part/, bfs_engine/)    made by                                     
                                     budgets' reference register resolved
 ``*_pins.txt``,                     ``scripts/pin_order.tcl`` and                   -
 ``*_pin_groups.txt``                ``scripts/pin_groups.py``
+``*_spares.txt``                    ``scripts/spare_inventory.tcl`` on the routed   -
+                                    database: every spare cell, its cluster,
+                                    place and clock, and each cluster's distance
+                                    from the nearest macro pin
+``*_base.txt``, ``*_base.sha256``   ``scripts/base_fingerprint.tcl``: every placed  -
+                                    instance with its master, location,
+                                    orientation and status, taps, decap and fill
+                                    included, sorted by name, and the SHA-256 of
+                                    that list with counts by kind
+``latency_check.txt``               ``scripts/clock_tree_check.py``: each view's    SS, TT, FF
+                                    clock-tree paths against a reference from the
+                                    gate-level netlists and SPEF
+                                    (``scripts/clock_tree_reference.tcl``, both
+                                    levels linked flat for the engine), at most
+                                    1 ps apart
 ==================================  ==============================================  ===================
 
 ``make abstract-part`` writes the partition's LEF and Liberty into ``PART_BUILD`` for the top's own

@@ -24,15 +24,27 @@ with the recorded figures matched. `signoff/pending` is empty. The records are
 [runs/r15_release_run.rst](runs/r15_release_run.rst) and the table in [runs/runs.rst](runs/runs.rst).
 Every figure below comes from r15 on commit 84a4311. Its stages repeated r14, r11 (partition) and r13
 (top) with the same databases, so the layout pictures of those runs are this run's too
-(`runs/r13_bfs_engine_final.png`, `runs/r11_bfs_part_final.png`). The commits after 84a4311 change
-documents only.
+(`runs/r13_bfs_engine_final.png`, `runs/r11_bfs_part_final.png`). The commits from 84a4311 to 7c3c5d5
+change documents only, and the later ones change the flow for release 1.1.
+
+Release 1.1 is in progress. It adds spare cells and decap to both levels for a metal-only change after
+tape-out, and clock-tree paths in the timing views that match the routed trees, with own checks for the
+views' latency, the spare inventory and every driver without parasitics in flat timing
+([runs/r16_eco_readiness.rst](runs/r16_eco_readiness.rst)). The flow at the head of `main` holds
+these changes, so `make signoff` there builds the 1.1 layout and not r15's. Its first run, r16 on
+commit c373881, built the partition to GDS and met release 1.0's margins there (setup +25.6 ps at SS,
+hold +8.6 ps at FF, 27,916 placed cells of which 510 are spares, 53.4% utilization, 53.1% without the
+spares). The top's detailed routing ran out of the machine's memory at 10 threads, so r16 has no
+sign-off, own checks or views, and release 1.1 is not signed off.
 
 Open, and listed in the documents:
 
-- The engine's Liberty views from `make views` give a latest clock-tree path on `clk` shorter than the
-  earliest (144.0 against 363.3 ps at SS). `write_timing_model` keeps only the network latency of the
-  latest sink, the SE copy's clock pin, and leaves out the copy's own 295.2 ps. The integration notes
-  give the full figures at each corner, and the views are left as the tool writes them.
+- Release 1.1 needs a complete run: the top's detailed routing at fewer threads or with less memory,
+  then the sign-off of both levels, the own checks, the views and the release run.
+- Release 1.0's engine views give a latest clock-tree path on `clk` shorter than the earliest (144.0
+  against 363.3 ps at SS), since `write_timing_model` leaves out the copies' own latency. The 1.1 flow
+  rewrites those paths and checks them against flat timing, and the check fails on release 1.0's
+  views. The integration notes give the full figures of release 1.0 at each corner.
 - The SE copy's clock pin is reached at 180.3 ps at SS, 0.3 ps over the plan's 180 ps share for the
   top. The 600 ps limit is met at 491.3 ps.
 - Cell counts are over the estimates and are reported, not cut (table below). The locked limits give
@@ -53,7 +65,7 @@ Open, and listed in the documents:
 | partition insertion delay and skew at SS | 380 ps share, 100 ps | 296.0 ps mean, 33.2 ps |
 | partition IR drop | 0.6% share | 0.32% (estimate) |
 | partition DRC and LVS | clean | clean |
-| partition utilization | 53% | 52.8% routed |
+| partition utilization | 53% | 52.8% routed; 1.1 flow (r16): 53.4% with spares, 53.1% without |
 | partition aspect | about 1:1.2 | 1:1.20 (core 120.96 x 144.72 um) |
 | top setup at SS, hold at FF | met | +8.0 ps, +6.1 ps |
 | top slew and capacitance | 320 ps, Liberty | met, worst 304.5 ps |
@@ -69,7 +81,7 @@ Open, and listed in the documents:
 | control outputs known after reset | passes | passes |
 | SLVT share | 35% or less | 10.2% (partition), 11.4% (top), 10.5% overall |
 | channels between partitions | 12 um or less | 11.88 um |
-| partition cells, placed (estimate) | 24,000 | 26,999 |
+| partition cells, placed (estimate) | 24,000 | 26,999; 1.1 flow (r16): 27,916 with 510 spares, 27,406 without |
 | top's own cells, placed (estimate) | 15,000 | 35,023, missed |
 | cells of all levels, placed (estimate) | about 110,000 | 143,019, missed |
 
@@ -93,7 +105,8 @@ make signoff       # both levels to GDS, the sign-off at both levels with --reco
                    # and the hand-off views (about 4 hours, 8 and 10 threads)
 make checks        # the own checks on the routed levels: scan shift, insertion and skew, flat
                    # timing, floorplan targets, four-state reset, lookup round trip on both netlists
-make views         # hand-off views of both levels under build/views (doc/integration.rst)
+make views         # hand-off views of both levels under build/views, with each level's spare inventory,
+                   # base-layer fingerprint and the views' clock-tree paths checked (doc/integration.rst)
 ```
 
 `build/` may be a link to a cache folder. Stages rerun when the content of their committed inputs
