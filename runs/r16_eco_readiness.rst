@@ -110,8 +110,14 @@ The scan stitch put 1,298, 1,298, 1,298 and 1,295 flops into the spine's ``clk``
 its ninth pass when its memory outgrew the machine. The router's own report last read 43,539 MB,
 and the kernel killed it at 46.7 GiB resident, at 10 threads. Release 1.0 peaked at 41,551 MB on the
 same step. The decap adds 49,542 instances to the top, which is the main change to what the router
-holds, but we have not traced which part of its memory grew. The same step was started again from the
-global-routed database at 8 threads.
+holds, but we have not traced which part of its memory grew.
+
+The same step was started again from the global-routed database at 8 threads. Its passes gave the same
+violation counts as at 10 threads (21,368, 5,795, 5,269, then 28 before the first stubborn-tiles pass),
+and that pass took 25 minutes, ended with 4 violations and peaked at 47,728 MB, against 48,327 MB of
+memory on the machine. Fewer threads therefore barely changed the peak, which comes from the
+stubborn-tiles pass and not from the number of workers. That run was still in its eleventh pass when
+this record was written, and it ends with the session, so the top has no routed database from r16.
 
 Checks of the new steps on release 1.0's build
 ----------------------------------------------
@@ -149,7 +155,9 @@ Not run or open
 ---------------
 
 * The top's detailed route, its ECO and hold stages, the sign-off runs at both levels, the own checks,
-  the views and the release run were not run on r16. Release 1.1 needs a complete run.
+  the views and the release run were not run to their end on r16. Release 1.1 needs a complete run,
+  and first a top whose detailed routing fits the machine's memory. The stubborn-tiles pass is where
+  the memory goes, at 8 threads as at 10.
 * The engine's views were not checked against flat timing on a 1.1 layout.
 * The partition's hold keeps its floor by 0.6 ps at FF, on an input path that no swap can slow.
 * Slack on the SRAM paths rests on the SRAM's typical-only view and is an estimate.

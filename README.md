@@ -34,13 +34,15 @@ views' latency, the spare inventory and every driver without parasitics in flat 
 these changes, so `make signoff` there builds the 1.1 layout and not r15's. Its first run, r16 on
 commit c373881, built the partition to GDS and met release 1.0's margins there (setup +25.6 ps at SS,
 hold +8.6 ps at FF, 27,916 placed cells of which 510 are spares, 53.4% utilization, 53.1% without the
-spares). The top's detailed routing ran out of the machine's memory at 10 threads, so r16 has no
-sign-off, own checks or views, and release 1.1 is not signed off.
+spares). The top's detailed routing ran out of the machine's memory at 10 threads, and again came
+within 1% of it at 8 threads in its stubborn-tiles pass, so r16 has no routed top, sign-off, own checks
+or views, and release 1.1 is not signed off.
 
 Open, and listed in the documents:
 
-- Release 1.1 needs a complete run: the top's detailed routing at fewer threads or with less memory,
-  then the sign-off of both levels, the own checks, the views and the release run.
+- Release 1.1 needs a complete run: first a top whose detailed routing fits the machine's 47 GiB
+  (its stubborn-tiles pass peaked at 47,728 MB with decap in every free site), then the sign-off of
+  both levels, the own checks, the views and the release run.
 - Release 1.0's engine views give a latest clock-tree path on `clk` shorter than the earliest (144.0
   against 363.3 ps at SS), since `write_timing_model` leaves out the copies' own latency. The 1.1 flow
   rewrites those paths and checks them against flat timing, and the check fails on release 1.0's
