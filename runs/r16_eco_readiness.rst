@@ -116,8 +116,12 @@ The same step was started again from the global-routed database at 8 threads. It
 violation counts as at 10 threads (21,368, 5,795, 5,269, then 28 before the first stubborn-tiles pass),
 and that pass took 25 minutes, ended with 4 violations and peaked at 47,728 MB, against 48,327 MB of
 memory on the machine. Fewer threads therefore barely changed the peak, which comes from the
-stubborn-tiles pass and not from the number of workers. That run was still in its eleventh pass when
-this record was written, and it ends with the session, so the top has no routed database from r16.
+stubborn-tiles pass and not from the number of workers. The route ended clean (0 violations) after
+1 h 38 min. The extraction and setup swap stages then ran by hand on that database: setup at SS read
++1.5 ps on the extracted top and +13.8 ps after 33 cells of six paths moved to SLVT (release 1.0: +8.1
+ps after its swaps), and hold at FF read +3.1 ps ahead of the hold buffers. These are the flow's own
+figures, not sign-off's. The hold buffer, fill and GDS stages did not run, so the top has no final
+database from r16.
 
 Checks of the new steps on release 1.0's build
 ----------------------------------------------
@@ -154,8 +158,8 @@ The checks that release 1.1 adds were each seen to fail on release 1.0's build (
 Not run or open
 ---------------
 
-* The top's detailed route, its ECO and hold stages, the sign-off runs at both levels, the own checks,
-  the views and the release run were not run to their end on r16. Release 1.1 needs a complete run,
+* The top's hold buffer, fill and GDS stages, the sign-off runs at both levels, the own checks, the
+  views and the release run were not run on r16. Release 1.1 needs a complete run,
   and first a top whose detailed routing fits the machine's memory. The stubborn-tiles pass is where
   the memory goes, at 8 threads as at 10.
 * The engine's views were not checked against flat timing on a 1.1 layout.

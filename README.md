@@ -34,9 +34,10 @@ views' latency, the spare inventory and every driver without parasitics in flat 
 these changes, so `make signoff` there builds the 1.1 layout and not r15's. Its first run, r16 on
 commit c373881, built the partition to GDS and met release 1.0's margins there (setup +25.6 ps at SS,
 hold +8.6 ps at FF, 27,916 placed cells of which 510 are spares, 53.4% utilization, 53.1% without the
-spares). The top's detailed routing ran out of the machine's memory at 10 threads, and again came
-within 1% of it at 8 threads in its stubborn-tiles pass, so r16 has no routed top, sign-off, own checks
-or views, and release 1.1 is not signed off.
+spares). The top's detailed routing ran out of the machine's memory at 10 threads, and at 8 threads
+routed clean but came within 1% of it in its stubborn-tiles pass. Its setup swaps then gave +13.8 ps
+at SS in the flow, and the hold buffer and later stages did not run, so r16 has no final top, sign-off,
+own checks or views, and release 1.1 is not signed off.
 
 Open, and listed in the documents:
 
