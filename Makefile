@@ -7,6 +7,15 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 OPENROAD = openroad -threads $(THREADS) -no_init -exit
 
+# The top's detailed route keeps most of what it frees under glibc's allocator, and its stubborn-tiles
+# pass reached 47.7 GB resident of the machine's 48.3 GB (r16). That stage therefore runs on jemalloc
+# (Debian package libjemalloc2), which hands freed memory back. The top's hold stage stays on glibc,
+# since its router crashed there under jemalloc while reading the wires after the buffers went in.
+JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ROUTE_ALLOCATOR = LD_PRELOAD=$(JEMALLOC)
+$(JEMALLOC):
+	@echo "missing $@, from the Debian package libjemalloc2"; exit 1
+
 # BFS_PART
 PART_BUILD ?= build/bfs_part
 PART_RTL   ?= $(addprefix rtl/,$(addsuffix .sv,bfs_part bfs_bank bfs_lane bfs_scanner bfs_update \

@@ -23,8 +23,10 @@ $(ENGINE_BUILD)/6_cts.odb : $(ENGINE_BUILD)/5_place.odb $(PART_VIEWS)/bfs_part_s
 $(ENGINE_BUILD)/7_groute.odb : $(ENGINE_BUILD)/6_cts.odb $(ENGINE_BUILD)/stamps/7_groute_odb.sha
 	$(ENGINE_ENV) $(OPENROAD) $(ENGINE_FLOW)/groute.tcl 2>&1 | tee $(ENGINE_LOGS)/7_groute.log
 
-$(ENGINE_BUILD)/8_route.odb : $(ENGINE_BUILD)/7_groute.odb $(ENGINE_BUILD)/stamps/8_route_odb.sha
-	$(ENGINE_ENV) $(OPENROAD) $(ENGINE_FLOW)/route.tcl 2>&1 | tee $(ENGINE_LOGS)/8_route.log
+# Detailed routing keeps to 8 threads, since at 10 its memory outgrew the machine (r16)
+ENGINE_ROUTE_THREADS ?= 8
+$(ENGINE_BUILD)/8_route.odb : $(ENGINE_BUILD)/7_groute.odb $(ENGINE_BUILD)/stamps/8_route_odb.sha | $(JEMALLOC)
+	$(ENGINE_ENV) $(ROUTE_ALLOCATOR) openroad -threads $(ENGINE_ROUTE_THREADS) -no_init -exit $(ENGINE_FLOW)/route.tcl 2>&1 | tee $(ENGINE_LOGS)/8_route.log
 
 # Repair on the extracted routing, with the changed nets routed again
 $(ENGINE_BUILD)/8_named.odb $(ENGINE_BUILD)/8_route.spef &: $(ENGINE_BUILD)/8_route.odb $(ENGINE_BUILD)/stamps/8_named_odb.sha

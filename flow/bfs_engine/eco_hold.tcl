@@ -108,9 +108,21 @@ foreach name $endpoints {
   insert_buffer -buffer_cell $hold_cell -net $net -load_pins $pin \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name hold_eco_$index -net_name hold_eco_$index
-  set load_net [get_full_name [get_nets -of_objects $pin]]
-  lappend cut $net $load_net
   incr index
+}
+
+# The nets on both sides of each buffer are taken from its own pins. Looking them up in the database by
+# STA's names missed one of them on r16's top.
+foreach inst [$block getInsts] {
+  if {![string match hold_eco_* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend cut $net
+    }
+  }
 }
 detailed_placement
 foreach inst $fixed {
@@ -153,14 +165,39 @@ puts $decap_report
 exec echo $decap_report > $build/reports/8_hold_decap.txt
 check_placement
 
-foreach name [lsort -unique $cut] {
-  set net [$block findNet $name]
+foreach net [lsort -unique $cut] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental -allow_congestion
-detailed_route -verbose 1 -output_drc $build/reports/8_hold_drc.rpt
+
+# The router takes up every net again in its first pass, with the other nets' wires in place, and can
+# stop on a pin that then has no access point (DRT-1231), on a net that the buffers did not touch. Such
+# a net loses its wire as well and the route starts again, three times at most.
+for {set attempt 1} {1} {incr attempt} {
+  set route_log $build/reports/8_hold_route_$attempt.log
+  set route [list detailed_route -verbose 1 -output_drc $build/reports/8_hold_drc.rpt]
+  if {![catch {tee -file $route_log $route}]} {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [exec cat $route_log]]
+  if {$attempt == 3 || [llength $pins] == 0} {
+    error "detailed routing of the hold buffers failed, see $route_log"
+  }
+  foreach {line name} $pins {
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "no instance for the pin $name of $route_log"
+    }
+    set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+    puts "attempt $attempt: [$net getName] at $name loses its wire"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 if {![design_is_routed]} {
   error "nets are left unrouted"
 }

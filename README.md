@@ -95,7 +95,8 @@ netlists and SPEF.
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD and OpenSTA,
 OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, Verilator,
-Icarus Verilog and KLayout. Only `SIGNOFF PASS`
+Icarus Verilog and KLayout, and jemalloc (Debian package `libjemalloc2`), on which the top's detailed
+route runs. Only `SIGNOFF PASS`
 from `signoff` counts as signed off.
 
 ## Use
@@ -105,7 +106,8 @@ make ci            # the test command: lock, design and bench at both levels, pa
 make place-part    # partition through placement, under build/bfs_part
 make place-engine  # top through placement, under build/bfs_engine
 make signoff       # both levels to GDS, the sign-off at both levels with --record, the own checks
-                   # and the hand-off views (about 4 hours, 8 and 10 threads)
+                   # and the hand-off views (about 4 hours; 8 threads for the partition, 10 for
+                   # the top and 8 for its detailed route)
 make checks        # the own checks on the routed levels: scan shift, insertion and skew, flat
                    # timing, floorplan targets, four-state reset, lookup round trip on both netlists
 make views         # hand-off views of both levels under build/views, with each level's spare inventory,
