@@ -50,12 +50,109 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build/8_route.spef
 }
 
-# HOLD BY BUFFER
-# Global route gave every input port's path at least 10 ps of hold, and the extracted top of r13
-# missed it by 12 ps on one of them, at every corner. Each endpoint under the margin gets one hold
-# buffer in front of its D pin. Only the new buffers are legalized, and only the nets that they cut are
-# routed again.
+# HOLD BY THRESHOLD
+# The routed top of r16 read 3.1 ps of hold at FF where global route had given 10 ps. Most such paths run
+# from a register on the free-running branch of the tree into one behind a clock gate, which the gated
+# branch reaches about 49 ps later, and their short data paths came out about 5 ps faster on the routed
+# wires than on the global-route estimate. A swap to RVT keeps each cell's layout, so it needs no new
+# routing. On each path under the margin, the cell nearest the endpoint that is LVT or SLVT and keeps
+# 25 ps of setup at SS through it moves to RVT, and a swap that takes a setup path under 10 ps is undone.
 set margin 8.0
+set setup_floor 25.0
+set setup_margin 10.0
+set db [ord::get_db]
+set held {}
+set swaps {}
+for {set pass 0} {$pass < 4} {incr pass} {
+  set paths [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100 -endpoint_path_count 1]
+
+  # Every path is read before any slack is asked for and before any swap, since both leave the paths
+  # found earlier invalid
+  set drivers {}
+  foreach path $paths {
+    set pins {}
+    foreach point [lreverse [get_property $path points]] {
+      set pin [get_property $point pin]
+      if {[string first / [get_full_name $pin]] < 0} {
+        continue
+      }
+      if {[get_property $pin direction] eq "output" && ![get_property $pin is_clock]} {
+        lappend pins $pin
+      }
+    }
+    lappend drivers $pins
+  }
+  set chosen {}
+  foreach pins $drivers {
+    foreach pin $pins {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base vt] || [string match ICG* $base]
+          || [$inst isDoNotTouch] || $inst in $held} {
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if {$setup eq "INF" || $setup < $setup_floor} {
+        continue
+      }
+      dict set chosen $inst ${base}_ASAP7_75t_R
+      break
+    }
+  }
+  set original {}
+  dict for {inst master} $chosen {
+    dict set original $inst [[$inst getMaster] getName]
+    $inst swapMaster [$db findMaster $master]
+    lappend swaps [list [$inst getName] $master]
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/8_route.spef
+  }
+
+  set undone {}
+  foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100 \
+      -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[string first / [get_full_name $pin]] < 0} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[dict exists $original $inst]} {
+        dict set undone $inst [dict get $original $inst]
+      }
+    }
+  }
+  dict for {inst master} $undone {
+    $inst swapMaster [$db findMaster $master]
+    lappend swaps [list [$inst getName] $master]
+    lappend held $inst
+  }
+  if {[dict size $undone]} {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $build/8_route.spef
+    }
+  }
+  puts "hold pass $pass: [llength $paths] endpoints under $margin ps, [dict size $chosen] cells moved to RVT,\
+    [dict size $undone] moved back for setup"
+  if {[dict size $chosen] == [dict size $undone]} {
+    break
+  }
+}
+set list [open $build/reports/8_hold_swaps.txt w]
+foreach swap $swaps {
+  puts $list $swap
+}
+close $list
+report_worst_slack -max
+report_worst_slack -min
+
+# HOLD BY BUFFER
+# An endpoint that the swaps leave under the margin gets one hold buffer in front of its D pin. Only
+# the new buffers are legalized, and only the nets that they cut are routed again, although the router
+# takes up the whole top in its first pass. On r16's top, with 15 buffers, that route stopped twice on
+# an untouched pin without access point and ended with 89 violations, so the swaps above come first
+# and a route that leaves a violation fails the stage.
 set hold_cell HB2xp67_ASAP7_75t_R
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -78,27 +175,12 @@ if {[llength $ports]} {
 }
 set endpoints [lsort -unique $endpoints]
 puts "[llength $endpoints] endpoints under $margin ps of hold: $endpoints"
-
-# DECAP AROUND THE BUFFERS
-# Decap fills every free site, so it is lifted before the buffers are legalized and put back wherever
-# no buffer took its place. The gaps left beside the buffers get plain fill.
-set decaps {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[string match DECAP* [$master getName]]} {
-    lappend decaps [list [$inst getName] $master {*}[$inst getLocation] [$inst getOrient] \
-      [$inst getPlacementStatus]]
-    odb::dbInst_destroy $inst
-  }
+if {[llength $endpoints] == 0} {
+  exec echo "hold buffers: 0, decap removed at their sites: 0 cells, 0.00 um2" > $build/reports/8_hold_decap.txt
+  write_db $build/8_hold.odb
+  exit
 }
 
-set fixed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend fixed $inst
-  }
-}
 set cut {}
 set index 0
 foreach name $endpoints {
@@ -113,6 +195,9 @@ foreach name $endpoints {
 
 # The nets on both sides of each buffer are taken from its own pins. Looking them up in the database by
 # STA's names missed one of them on r16's top.
+set windows {}
+set width [[[ord::get_db] findMaster $hold_cell] getWidth]
+set height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach inst [$block getInsts] {
   if {![string match hold_eco_* [$inst getName]]} {
     continue
@@ -123,44 +208,48 @@ foreach inst [$block getInsts] {
       lappend cut $net
     }
   }
+  lassign [$inst getLocation] x y
+  lappend windows [list [expr {$x - 2 * $width}] [expr {$y - $height}] [expr {$x + 3 * $width}] [expr {$y + 2 * $height}]]
+}
+
+# DECAP AROUND THE BUFFERS
+# Decap fills every free site, so the decap within two buffer widths and one row of each buffer's load
+# is taken out before the buffers are legalized, and every other decap stays where it is. Plain fill
+# closes what the buffers leave of those gaps.
+set removed 0
+set removed_area 0.0
+set decaps 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match DECAP* [$master getName]]} {
+    continue
+  }
+  incr decaps
+  set box [$inst getBBox]
+  foreach window $windows {
+    lassign $window left bottom right top
+    if {[$box xMin] < $right && [$box xMax] > $left && [$box yMin] < $top && [$box yMax] > $bottom} {
+      incr removed
+      set removed_area [expr {$removed_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+      odb::dbInst_destroy $inst
+      break
+    }
+  }
+}
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match hold_eco_* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend fixed $inst
+  }
 }
 detailed_placement
 foreach inst $fixed {
   $inst setPlacementStatus PLACED
 }
-
-set buffers {}
-foreach inst [$block getInsts] {
-  if {[string match hold_eco_* [$inst getName]]} {
-    lappend buffers [$inst getBBox]
-  }
-}
-set removed 0
-set removed_area 0.0
-foreach decap $decaps {
-  lassign $decap name master x y orient status
-  set right [expr {$x + [$master getWidth]}]
-  set top [expr {$y + [$master getHeight]}]
-  set taken 0
-  foreach box $buffers {
-    if {$x < [$box xMax] && $right > [$box xMin] && $y < [$box yMax] && $top > [$box yMin]} {
-      set taken 1
-      break
-    }
-  }
-  if {$taken} {
-    incr removed
-    set removed_area [expr {$removed_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    continue
-  }
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus $status
-}
 global_connect
 set decap_report [format "hold buffers: %d, decap removed at their sites: %d cells, %.2f um2, of %d" \
-  [llength $buffers] $removed $removed_area [llength $decaps]]
+  [llength $windows] $removed $removed_area $decaps]
 puts $decap_report
 exec echo $decap_report > $build/reports/8_hold_decap.txt
 check_placement
@@ -171,6 +260,20 @@ foreach net [lsort -unique $cut] {
   }
 }
 global_route -end_incremental -allow_congestion
+
+# NON-DEFAULT RULES
+# The clock nets were routed to their non-default spacing, and read back from the database they gave the
+# router several hundred spacing markers against the rails at their pins, which it never cleared (r16:
+# 555 left after 64 passes, each gap at least the kit's own spacing). The wires stay as routed, so the
+# rules are taken off for this route, and sign-off's DRC judges the wires against the kit's rules.
+set relaxed 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr relaxed
+  }
+}
+puts "$relaxed nets routed without their non-default rule"
 
 # The router takes up every net again in its first pass, with the other nets' wires in place, and can
 # stop on a pin that then has no access point (DRT-1231), on a net that the buffers did not touch. Such
@@ -200,6 +303,9 @@ for {set attempt 1} {1} {incr attempt} {
 }
 if {![design_is_routed]} {
   error "nets are left unrouted"
+}
+if {[drt::detailed_route_num_drvs] > 0} {
+  error "[drt::detailed_route_num_drvs] routing violations are left, see $build/reports/8_hold_drc.rpt"
 }
 
 write_db $build/8_hold.odb
