@@ -7,10 +7,10 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 OPENROAD = openroad -threads $(THREADS) -no_init -exit
 
-# The top's detailed route keeps most of what it frees under glibc's allocator, and its stubborn-tiles
-# pass reached 47.7 GB resident of the machine's 48.3 GB (r16). That stage therefore runs on jemalloc
-# (Debian package libjemalloc2), which hands freed memory back. The top's hold stage stays on glibc,
-# since its router crashed there under jemalloc while reading the wires after the buffers went in.
+# The top's detailed route keeps what it frees under glibc's allocator (17 GB resident after its first
+# pass, r16). On jemalloc (Debian package libjemalloc2) it gives the same result and holds 2.8 GB between
+# passes, though its stubborn-tiles pass grows as before, to 47.7 GB of the machine's 48.3 GB at 8
+# threads (r16, r17). The top's hold stage stays on glibc, since its router crashed under jemalloc.
 JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 ROUTE_ALLOCATOR = LD_PRELOAD=$(JEMALLOC)
 $(JEMALLOC):

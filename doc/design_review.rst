@@ -205,9 +205,10 @@ E1    The stitch takes every SDFH into a chain and       high      spare flops a
       rewires only SI and QN, so a spare flop with SE              inserted before the stitch and joined to a chain    the 1.1 layout, spare inventory
       tied low loads its tied D in shift and the chain             of their domain, with only D tied                   (SE and SI of every spare flop)
       breaks
-E2    With every free site filled with decap, the top's  high      the hold ECO lifts the decap, legalizes its         hold ECO stage of the 1.1 run
-      hold ECO finds no gap wide enough for a buffer               buffers, and puts back every decap that no buffer   and its count of decap removed
-      beside its D pin                                             overlaps; plain fill closes the gaps
+E2    With every free site filled with decap, the top's  high      the hold stage swaps thresholds first, which adds   hold stage of r17 (15 swaps, no
+      hold ECO finds no gap wide enough for a buffer               no cell; for a buffer it takes out the decap        buffer) and its count of decap
+      beside its D pin                                             within two buffer widths and one row, and plain     removed; the buffer route is
+                                                                   fill closes the gaps                                open (r17, tries 3 to 6)
 E3    Every top spare flop on ``clk``, so a fix in the   medium    the two clusters nearest the ``fclk`` flops carry   spare inventory (clock of each
       AHB slave makes an unsynchronized crossing                   ``fclk`` flops in the ``fclk`` chain                spare flop), crossings at sign-off
 E4    A fix into an SRAM input needs about 50 ps of      medium    two ``HB4xp67`` per cluster, and clusters beside    spare inventory (each cluster's

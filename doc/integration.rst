@@ -10,9 +10,10 @@ repeated the partition's run r11 and the top's run r13, with the same databases,
 quoted from those runs, are the figures of r15 (records in ``runs/``).
 
 Release 1.1 adds spare cells and decap to both levels and corrects the clock-tree paths of the timing
-views. The flow at the head of the repository builds it, but no run of it has yet finished both levels
-(r16 built the partition only). The sections on spare cells and decap and the view files that
-``make views`` adds describe that flow, and every other figure here is release 1.0's.
+views. The flow at the head of the repository builds it, but it has no release run yet. r16 built both
+levels to routing, and r17 carried them through the later stages, the sign-off, the own checks and the
+views, with the figures in ``runs/r17_hold_stage.rst``. The sections on spare cells and decap and the
+view files that ``make views`` adds describe that flow, and every other figure here is release 1.0's.
 
 Outline and orientations
 ------------------------
@@ -378,8 +379,9 @@ routed pictures in ``runs/`` mark the spares and the decap.
 Decap fills the free rows of both levels from global routing on, and plain fill the rest: 30,083
 decap cells (6,703.1 um2) in the partition of r16 and 49,542 (11,620.0 um2) at the top before its
 detailed route. A later change that adds a cell takes the decap at its site first, as the top's hold
-buffer step does. The kit's Liberty and LEF give no capacitance for the decap cells, so decap is given
-by count and area only.
+buffer step would, which takes out the decap within two buffer widths and one row of each buffer. On
+r16's top the hold stage needed no buffer, since threshold swaps met its margin (r17). The kit's
+Liberty and LEF give no capacitance for the decap cells, so decap is given by count and area only.
 
 Port budgets
 ------------

@@ -62,7 +62,10 @@ def read_liberty(path):
     kinds = {}
     for kind in re.findall(r"timing_type\s*:\s*(\w+);", text):
         kinds[kind] = kinds.get(kind, 0) + 1
-    tree = re.search(r"timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(\"([-0-9.]+)\"\)", text)
+    # The latest rising clock-tree path, a scalar or a table over the clock pin's slew. A table is read at
+    # every slew, and a scalar as a table of one point.
+    tree = re.search(r"timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*"
+                     r"(?:index_1\(\"[^\"]*\"\);\s*)?values\(\"([^\"]*)\"\)", text)
     # Mean of the clock-to-output tables
     values = []
     for block in re.split(r"timing_type\s*:\s*", text)[1:]:
@@ -75,7 +78,7 @@ def read_liberty(path):
         "voltage": float(voltage.group(1)) if voltage else None,
         "pins": pins,
         "kinds": kinds,
-        "tree": float(tree.group(1)) if tree else None,
+        "tree": [float(v) for v in tree.group(1).split(",")] if tree else None,
         "clock_to_output": sum(values) / len(values) if values else None,
     }
 
@@ -166,12 +169,14 @@ def check_level(level, views, build, report):
                      f"{corner:7s} Liberty: cell {lib['cell']}, {len(lib_signal)} signal pins as in the LEF, "
                      f"{lib['voltage']} V, setup {lib['kinds'].get('setup_rising', 0)}, "
                      f"hold {lib['kinds'].get('hold_rising', 0)}, clock to output {lib['kinds'].get('rising_edge', 0)} arcs")
-        report.note(f"{corner:7s} clock tree {lib['tree']} ps (latest rise), clock to output "
+        tree = "none" if lib["tree"] is None else " to ".join(f"{lib['tree'][i]:.1f}" for i in {0, len(lib["tree"]) - 1})
+        report.note(f"{corner:7s} clock tree {tree} ps (latest rise), clock to output "
                     f"{lib['clock_to_output']:.1f} ps (mean of the tables)")
     trees = [views_by_corner[corner]["tree"] for corner in CORNERS]
     outputs = [views_by_corner[corner]["clock_to_output"] for corner in CORNERS]
-    report.check(None not in trees and trees[0] > trees[1] > trees[2],
-                 "clock tree through the views falls from slow to typical to fast")
+    report.check(None not in trees and len({len(tree) for tree in trees}) == 1
+                 and all(slow > typical > fast for slow, typical, fast in zip(*trees)),
+                 "clock tree through the views falls from slow to typical to fast, at every slew")
     report.check(None not in outputs and outputs[0] > outputs[1] > outputs[2],
                  "clock to output falls from slow to typical to fast (each corner in a session of its own)")
 

@@ -57,7 +57,11 @@ foreach corner {slow fast} {
 # wires than on the global-route estimate. A swap to RVT keeps each cell's layout, so it needs no new
 # routing. On each path under the margin, the cell nearest the endpoint that is LVT or SLVT and keeps
 # 25 ps of setup at SS through it moves to RVT, and a swap that takes a setup path under 10 ps is undone.
-set margin 8.0
+# Sign-off read the worst of these paths, from a NoC input, 2.7 ps under the flow's figure (r17: +5.3
+# against +8.0 ps at FF), so the swaps work to 11 ps. Buffers take only what stays under 8 ps, since
+# scan paths from a flop's QN straight to the next SI have no cell to swap (five of them at 11 ps).
+set margin 11.0
+set buffer_margin 8.0
 set setup_floor 25.0
 set setup_margin 10.0
 set db [ord::get_db]
@@ -148,7 +152,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # HOLD BY BUFFER
-# An endpoint that the swaps leave under the margin gets one hold buffer in front of its D pin. Only
+# An endpoint that the swaps leave under 8 ps gets one hold buffer in front of its D pin. Only
 # the new buffers are legalized, and only the nets that they cut are routed again, although the router
 # takes up the whole top in its first pass. On r16's top, with 15 buffers, that route stopped twice on
 # an untouched pin without access point and ended with 89 violations, so the swaps above come first
@@ -162,7 +166,7 @@ global_route -start_incremental
 # An output port cannot take a buffer in front of its pin here, so one under the margin is only reported
 set endpoints {}
 set ports {}
-foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay min -slack_max $buffer_margin -group_path_count 100 -endpoint_path_count 1] {
   set name [get_full_name [get_property $path endpoint]]
   if {[string first / $name] < 0} {
     lappend ports $name
@@ -171,10 +175,10 @@ foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_c
   }
 }
 if {[llength $ports]} {
-  puts "output ports under $margin ps of hold, left as they are: [lsort -unique $ports]"
+  puts "output ports under $buffer_margin ps of hold, left as they are: [lsort -unique $ports]"
 }
 set endpoints [lsort -unique $endpoints]
-puts "[llength $endpoints] endpoints under $margin ps of hold: $endpoints"
+puts "[llength $endpoints] endpoints under $buffer_margin ps of hold: $endpoints"
 if {[llength $endpoints] == 0} {
   exec echo "hold buffers: 0, decap removed at their sites: 0 cells, 0.00 um2" > $build/reports/8_hold_decap.txt
   write_db $build/8_hold.odb

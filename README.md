@@ -32,24 +32,34 @@ tape-out, and clock-tree paths in the timing views that match the routed trees, 
 views' latency, the spare inventory and every driver without parasitics in flat timing
 ([runs/r16_eco_readiness.rst](runs/r16_eco_readiness.rst)). The flow at the head of `main` holds
 these changes, so `make signoff` there builds the 1.1 layout and not r15's. Its first run, r16 on
-commit c373881, built the partition to GDS and met release 1.0's margins there (setup +25.6 ps at SS,
-hold +8.6 ps at FF, 27,916 placed cells of which 510 are spares, 53.4% utilization, 53.1% without the
-spares). The top's detailed routing ran out of the machine's memory at 10 threads, and at 8 threads
-routed clean but came within 1% of it in its stubborn-tiles pass. Its setup swaps then gave +13.8 ps
-at SS in the flow, and the hold buffer and later stages did not run, so r16 has no final top, sign-off,
-own checks or views, and release 1.1 is not signed off.
+commit c373881, built the partition to GDS and routed the top, whose detailed route came within 1% of
+the machine's memory. r17 carried r16's databases on through the later stages
+([runs/r17_hold_stage.rst](runs/r17_hold_stage.rst)). The top's hold stage, whose buffer route failed
+there, now meets its margin with threshold swaps and no new cell. The top's route now runs on jemalloc,
+which gives the same route and lowers the memory between its passes but not the peak of its
+stubborn-tiles pass. On that layout every sign-off group passed at both levels except the record of the partition's
+cell area against release 1.0 (2.1% more, with the spares) and the top's reading of that verdict, and
+every own check passed. The top's hold at FF read +5.3 ps and flat hold at FF +6.0 ps, under release
+1.0's floors of +6.1 ps, so the hold stage's margin is now 11 ps. Release 1.1 is not signed off: it
+needs its run in one piece and its release run.
 
 Open, and listed in the documents:
 
-- Release 1.1 needs a complete run: first a top whose detailed routing fits the machine's 47 GiB
-  (its stubborn-tiles pass peaked at 47,728 MB with decap in every free site), then the sign-off of
-  both levels, the own checks, the views and the release run.
+- Release 1.1 needs `make signoff` in one piece from a clean checkout, with `--record`, and then
+  `signoff run --release` at both levels, the views and their checks on that build.
+- The top's detailed route peaks at 47.7 GB of the machine's 48.3 GB in its stubborn-tiles pass at 8
+  threads, on glibc as on jemalloc. It finished in r16, but with no room.
+- The top's hold buffer route (the fallback of its hold stage) failed on r16's top, and the cause of
+  its two pins without access point is not known. The gated and free-running branches of the top's
+  tree stand about 49 ps apart at the writeback and NoC registers, which is why routing takes hold
+  away there.
 - Release 1.0's engine views give a latest clock-tree path on `clk` shorter than the earliest (144.0
   against 363.3 ps at SS), since `write_timing_model` leaves out the copies' own latency. The 1.1 flow
   rewrites those paths and checks them against flat timing, and the check fails on release 1.0's
   views. The integration notes give the full figures of release 1.0 at each corner.
-- The SE copy's clock pin is reached at 180.3 ps at SS, 0.3 ps over the plan's 180 ps share for the
-  top. The 600 ps limit is met at 491.3 ps.
+- In release 1.0 the SE copy's clock pin is reached at 180.3 ps at SS, 0.3 ps over the plan's 180 ps
+  share for the top (the 1.1 layout of r17: 167.5 to 168.1 ps). The 600 ps limit is met at 491.3 ps
+  (r17: 516.3 ps).
 - Cell counts are over the estimates and are reported, not cut (table below). The locked limits give
   48,000 planned cells for `bfs_part` and 30,000 for `bfs_engine`, twice the specification's estimates
   of 24,000 and 15,000. The sign-off size check is held to the locked figures, and the table compares
