@@ -4,7 +4,7 @@ Hold stage of the 1.1 top, run r17
 r16 left the 1.1 top routed, extracted and through its setup swaps, with the hold buffer stage and
 everything after it not run. r17 carries that database on through the committed flow: the hold stage
 (``flow/bfs_engine/eco_hold.tcl``), fill, GDS, the sign-off at both levels, the own checks and the
-views. The hold stage failed on it in five ways before it passed, and the last fix changed how the top
+views. The hold stage failed on it six times before it passed, and the last fix changed how the top
 meets hold after routing. r17 also tried the top's detailed route on jemalloc. It is not a release run:
 its top comes from r16's databases (commit c373881) and its later stages from the commits named below,
 each run by hand or by make in the r16 build.
@@ -49,8 +49,8 @@ moved. We have not found why.
 The stage now swaps first. On each path under the margin the cell nearest the endpoint that is LVT or
 SLVT and keeps 25 ps of setup at SS through it moves to RVT, and a swap that takes a setup path under
 10 ps is undone. The three thresholds share each cell's layout, so the routing stands. On r16's top
-the swaps were eight launching flops (``u_level_ctrl.level`` bits 6, 11, 13 to 15, 17 and 19, and
-three others), five inverters, one ``AO21`` and one buffer. The buffer step stays behind them as a
+the swaps were ten launching flops (``u_level_ctrl.level`` bits 6, 11, 13 to 15, 17 and 19, and
+three others), three inverters, one ``AO21`` and one buffer. The buffer step stays behind them as a
 fallback for endpoints that no swap can reach. It takes out only the decap within two buffer widths
 and one row of each buffer, routes without the non-default rules, and fails on any violation that the
 route leaves. Its route is not proven: on this top it failed as above.
@@ -58,8 +58,8 @@ route leaves. Its route is not proven: on this top it failed as above.
 Why hold falls after routing
 ----------------------------
 
-Hold at FF fell from +9.4 ps at global route to +3.1 ps on the extracted top. We timed the 4,000
-endpoints under 30 ps of hold at FF on both databases (global-route estimate on ``7_groute.odb``,
+Hold at FF fell from +9.4 ps at global route to +3.1 ps on the extracted top. We timed the 4,000 or
+so endpoints under 30 ps of hold at FF on both databases (global-route estimate on ``7_groute.odb``,
 extracted SPEF on ``8_eco.odb``, scan enable free). The mean moved by 0.2 ps, but paths from the
 spine's free-running registers into registers behind a clock gate lost up to 13.5 ps. The worst
 writeback path::
@@ -89,7 +89,8 @@ stays on glibc, since try 2 crashed under jemalloc.
 
 A run of ``make signoff`` on a clean clone of 518fe0f then rebuilt the partition and the top up to the
 same route, again with the same counts pass by pass (28 violations before the first stubborn-tiles
-pass). Its stubborn-tiles pass grew much as on glibc: 25.1 GB resident at 30% of the pass against
+pass). Its partition's base-layer fingerprint is r16's (``c9d7eb6b...c6a8``), so the partition repeats
+exactly from a clean checkout. Its stubborn-tiles pass grew much as on glibc: 25.1 GB resident at 30% of the pass against
 26.6 GB on glibc, and 27.6 GB when we stopped the run, since its later hold stage was the one that had
 failed and the machine was needed for try 7. So jemalloc lowers the memory between passes but not the
 peak of the stubborn-tiles pass, which is the router's own working set. The route still fits at 8
@@ -154,13 +155,40 @@ The top's hold at FF is then +8.0 ps at sign-off. Flat timing on the same build 
 SS and still +6.0 ps hold at FF, so the flat hold floor is missed by 0.1 ps on a path that the top's
 swaps do not reach. That is open.
 
-VIEWS_PLACEHOLDER
+``make views`` then wrote and checked the views of both levels on that build. Its read-back check
+first failed on the partition, whose latest clock-tree path is now a table over the clock pin's slew,
+which ``scripts/views_check.py`` read as a missing scalar (``FAIL clock tree through the views falls
+from slow to typical to fast``). The check now compares every point of the table, and it passed. The
+clock-tree paths of the views then passed against the gate-level design at every corner, for the first
+time on a 1.1 top: the engine's latest ``clk`` path is 464.1 ps at SS, 366.6 ps at TT and 311.7 ps at
+FF, within 0.09 ps of flat timing (release 1.0's view gave 144.0 ps at SS). The spare inventory passed at
+both levels (``PASS 510 spares in 30 clusters, 64.2978 um2`` and ``PASS 578 spares in 34 clusters,
+72.8708 um2``). The base-layer fingerprints, which a release run must repeat before they stand for 1.1:
+
+============  ================================================================  =========================
+level         SHA-256 of the base-layer list                                    placed instances
+============  ================================================================  =========================
+bfs_part      c9d7eb6b2d87dd6294a65e96124f3d2a8ce1ce58f32da28ac5028bcdc80dc6a8  77,404, as in r16
+bfs_engine    ad27cc3e2cf933467c7afca523a1e37e6471ed4495dc960acb307f6af7907611  112,052 (33,919 logic,
+                                                                                578 spare, 3,062 tap,
+                                                                                49,542 decap, 23,698
+                                                                                fill, 1,249 clock)
+============  ================================================================  =========================
+
+The picture ``r17_bfs_engine_final.png`` is the top of this build, with the decap in green and the spare
+clusters marked. It was drawn before the swaps to 11 ps, which change no placement.
 
 Not run or open
 ---------------
 
-* Release 1.1 needs its run in one piece: ``make signoff`` from a clean checkout of a commit at or
-  after 98345f7, then ``signoff run --release`` at both levels.
+* Release 1.1 needs its run in one piece: ``make signoff`` from a clean checkout of the head of the
+  flow, with ``--record``, then ``signoff run --release`` at both levels. r17 ran sign-off without
+  ``--record``, so its figures are not in ``runs/signoff.csv``.
+* The sign-off of the top with the 11 ps swaps ran only its slack, clocks and electrical groups, and
+  flat timing ran in the functional mode at SS and FF and the shift mode at SS. The full sign-off and
+  the own checks above are of the 8 ps stage, whose layout differs in 63 more RVT swaps.
+* Flat hold at FF is +6.0 ps, 0.1 ps under release 1.0's +6.1 ps.
+* The top's detailed route peaks within about 1% of the machine's memory in its stubborn-tiles pass.
 * The hold buffer route is unproven on the top (tries 3 to 6), and no cause was found for the two pins
   without access point.
 * The free-running and gated branches of the top's tree stand about 49 ps apart at the writeback and

@@ -39,14 +39,17 @@ there, now meets its margin with threshold swaps and no new cell. The top's rout
 which gives the same route and lowers the memory between its passes but not the peak of its
 stubborn-tiles pass. On that layout every sign-off group passed at both levels except the record of the partition's
 cell area against release 1.0 (2.1% more, with the spares) and the top's reading of that verdict, and
-every own check passed. The top's hold at FF read +5.3 ps and flat hold at FF +6.0 ps, under release
-1.0's floors of +6.1 ps, so the hold stage's margin is now 11 ps. Release 1.1 is not signed off: it
-needs its run in one piece and its release run.
+every own check passed. The top's hold at FF read +5.3 ps there, under release 1.0's floor of +6.1 ps,
+so the swaps now work to 11 ps, and with them sign-off read +8.0 ps. Flat hold at FF stays at +6.0 ps,
+0.1 ps under its floor. The views passed their checks, the engine's latest `clk` path now within
+0.09 ps of flat timing. Release 1.1 is not signed off: it needs its run in one piece and its release
+run.
 
 Open, and listed in the documents:
 
 - Release 1.1 needs `make signoff` in one piece from a clean checkout, with `--record`, and then
   `signoff run --release` at both levels, the views and their checks on that build.
+- Flat hold at FF is +6.0 ps on the 1.1 layout of r17, 0.1 ps under release 1.0's +6.1 ps.
 - The top's detailed route peaks at 47.7 GB of the machine's 48.3 GB in its stubborn-tiles pass at 8
   threads, on glibc as on jemalloc. It finished in r16, but with no room.
 - The top's hold buffer route (the fallback of its hold stage) failed on r16's top, and the cause of
