@@ -356,6 +356,7 @@ module bfs_engine (
   logic         request_quiet;
   logic         response_quiet;
   logic         remote_quiet;
+  logic         cancel_quiet;
   logic         remote_sent;
 
   bfs_xbar_req u_xbar_req (
@@ -566,6 +567,9 @@ module bfs_engine (
     .root         (root)
   );
 
+  // A cancel still waiting at ef_cancel would cut a list of the next search, so it holds LEVEL_DONE
+  assign cancel_quiet = ~|ef_cancel_valid;
+
   bfs_level_ctrl u_level_ctrl (
     .clk           (clk),
     .rst           (rst),
@@ -583,7 +587,7 @@ module bfs_engine (
     .lc_busy       (lc_busy),
     .lc_idle       (lc_idle),
     .pc_test       (pc_test),
-    .quiet         (request_quiet & response_quiet & remote_quiet & writeback_empty),
+    .quiet         (request_quiet & response_quiet & remote_quiet & cancel_quiet & writeback_empty),
     .found_pulse   (wb_valid),
     .remote_pulse  (remote_sent),
     .busy          (busy),

@@ -18,7 +18,7 @@ module bfs_level_ctrl (
   input  logic [3:0]  lc_idle,
   input  logic [7:0]  pc_test,
   // spine
-  input  logic        quiet,          // no lookup or pair of ours in the spine
+  input  logic        quiet,          // no lookup, pair or cancel of ours in the spine
   input  logic        found_pulse,
   input  logic        remote_pulse,
   // status

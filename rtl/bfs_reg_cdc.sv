@@ -47,11 +47,13 @@ module bfs_reg_cdc (
     .q   (ack_seen)
   );
 
+  // Not reset by the fabric reset, so a slave that leaves reset alone sees alive at once. The clk
+  // domain holds the input low in its own reset, and frst_n's minimum length flushes both stages.
   bfs_sync #(
     .RESET_VALUE (1'b0)
   ) u_alive_sync (
     .clk (fclk),
-    .rst (frst),
+    .rst (1'b0),
     .d   (alive_clk),
     .q   (alive_seen)
   );

@@ -152,11 +152,10 @@ report_worst_slack -max
 report_worst_slack -min
 
 # HOLD BY BUFFER
-# An endpoint that the swaps leave under 8 ps gets one hold buffer in front of its D pin. Only
-# the new buffers are legalized, and only the nets that they cut are routed again, although the router
-# takes up the whole top in its first pass. On r16's top, with 15 buffers, that route stopped twice on
-# an untouched pin without access point and ended with 89 violations, so the swaps above come first
-# and a route that leaves a violation fails the stage.
+# An endpoint that the swaps leave under 8 ps gets one hold buffer in front of its D pin. Only the new
+# buffers are legalized and only the nets that they cut lose their wires, but the router takes up the
+# whole top in its first pass and can leave violations anywhere, so the swaps above come first and a
+# route that leaves a violation fails the stage.
 set hold_cell HB2xp67_ASAP7_75t_R
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -265,23 +264,11 @@ foreach net [lsort -unique $cut] {
 }
 global_route -end_incremental -allow_congestion
 
-# NON-DEFAULT RULES
-# The clock nets were routed to their non-default spacing, and read back from the database they gave the
-# router several hundred spacing markers against the rails at their pins, which it never cleared (r16:
-# 555 left after 64 passes, each gap at least the kit's own spacing). The wires stay as routed, so the
-# rules are taken off for this route, and sign-off's DRC judges the wires against the kit's rules.
-set relaxed 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr relaxed
-  }
-}
-puts "$relaxed nets routed without their non-default rule"
-
-# The router takes up every net again in its first pass, with the other nets' wires in place, and can
-# stop on a pin that then has no access point (DRT-1231), on a net that the buffers did not touch. Such
-# a net loses its wire as well and the route starts again, three times at most.
+# Every net keeps its non-default rule, so a clock wire that the router takes up comes back at its own
+# width and spacing, and the database and DEF keep the rules for a later metal change. The router takes
+# up every net again in its first pass, with the other nets' wires in place, and can stop on a pin that
+# then has no access point (DRT-1231), on a net that the buffers did not touch. Such a net loses its wire
+# as well and the route starts again, three times at most.
 for {set attempt 1} {1} {incr attempt} {
   set route_log $build/reports/8_hold_route_$attempt.log
   set route [list detailed_route -verbose 1 -output_drc $build/reports/8_hold_drc.rpt]
