@@ -29,7 +29,8 @@ Top-level ports
 ---------------
 
 Per-lane signals are flat vectors with lane 0 in the low bits. Lane ``n`` owns bits ``[21n+20:21n]``
-of each 168-bit ID vector.
+of each 168-bit ID vector. Outside reset, a valid output of a valid/ready channel stays high, with its
+payload unchanged, until its transfer.
 
 ================================  =====  ======  ====================================================
 port                              dir    clock   meaning
@@ -99,15 +100,19 @@ A lane accepts one beat per cycle. The parent of a vertex is the first neighbor 
 bit is set in the frontier of the current level. When the lane finds it, the lane
 
 * emits the pair on writeback,
-* sends ``ef_cancel`` with the vertex ID, unless the list's last beat was accepted before the test,
+* sends ``ef_cancel`` with the vertex ID, unless the list's last beat was taken before the test cycle,
 * drops the remaining beats of the list, up to and including the beat with ``last``.
 
-The fetcher drops a cancel for a list that it has already ended. Otherwise it may skip the beats of
-that list that it has not sent yet, but it must still end the list with a beat that has ``last`` set,
-because lists carry no vertex ID and the lane finds the next list only after that beat. The ID of such a
-closing beat is ignored. A cancel that meets the last beat of its list in flight is therefore harmless:
-the lane drops up to ``last`` in either case. Beats of the next list are never dropped. ``ef_cancel_ready`` may
-be held low. The lane then waits, and the cancel stays valid until it is taken.
+A last beat that reaches the lane in the test cycle still gets the cancel. The fetcher drops a cancel
+for a list that it has already ended. Otherwise it may skip the beats of that list that it has not sent
+yet, but it must still end the list with a beat that has ``last`` set, because lists carry no vertex ID
+and the lane finds the next list only after that beat. The ID of such a closing beat is ignored. A
+cancel that meets the last beat of its list in flight is therefore harmless: the lane drops up to
+``last`` in either case. Beats of the next list are never dropped.
+
+``ef_cancel_ready`` may be held low. While a cancel waits, the lane keeps taking beats, dropping those
+of found lists, until its slots are full. Once four of its cancels wait, it holds its tests, and a list
+whose last beat it takes before its held test gets no cancel.
 
 A vertex whose list ends without a hit is not found on this level. It stays unvisited and is sent
 again on the next level.
@@ -181,8 +186,8 @@ bits    tag field
 3:0     slot (0 to LOOKUPS-1)
 ======  ============================
 
-Its response must return on ``noc_rsp_i`` with the same tag, in any order. A response whose slot is
-not waiting for one is dropped.
+Its response must return on ``noc_rsp_i`` with the same tag, in any order. Every response answers one
+lookup of ours. A response for a slot that is not allocated is dropped.
 
 Another engine's lookup arrives on ``noc_req_i``. The engine field of its vertex is not checked. The
 bank is chosen by the partition field and the bank bit, and tag bit 7 chooses the macro that is read
@@ -264,14 +269,15 @@ offset   name           type  contents
 =======  =============  ====  =============================================================
 0x00     CMD            W     1 = INIT, 2 = LEVEL, other values ERROR. Reads return 0
 0x04     STATUS         R     bit 0 BUSY, bit 1 LEVEL_DONE
-0x08     ENGINE_ID      RW    bits 3:0
+0x08     ENGINE_ID      RW    bits 3:0, written before INIT and not changed during a search
 0x0C     VERTEX_LIMIT   RW    bits 15:0, offsets at or above it are visited at INIT
 0x10     ROOT           RW    bits 20:0, the root's full ID
 0x14     LEVEL          R     bits 21:0, current level
 0x18     FOUND          R     bits 17:0, pairs written back on the current level
 0x1C     TESTS          R     neighbor beats taken into a lookup slot, wrapping at 2^32
 0x20     REMOTE         R     remote lookups sent on the current level, wrapping at 2^32
-0x24     CYCLES         R     cycles from the acceptance of LEVEL until LEVEL_DONE
+0x24     CYCLES         R     bits 31:0, cycles from the acceptance of LEVEL until
+                              LEVEL_DONE, wrapping at 2^32
 =======  =============  ====  =============================================================
 
 A write of CMD, ENGINE_ID, VERTEX_LIMIT or ROOT while BUSY is set gets ERROR and has no effect.
@@ -296,13 +302,15 @@ bit, even when the root's offset is at or above VERTEX_LIMIT. BUSY clears when a
 
 LEVEL increments LEVEL, clears FOUND, TESTS, REMOTE and CYCLES, swaps the frontier and next-frontier
 roles by the new parity, clears every word-valid bit of the new next frontier, and starts both
-scanners of every partition at word 0. BUSY clears when every scanner has passed its last word.
-LEVEL_DONE is set when BUSY is clear, every lane is idle (no open list, no allocated slot), every local
-and remote lookup has returned, and the writeback queue is empty. The engine keeps answering
-``noc_req_i`` after LEVEL_DONE.
+scanners of every partition at word 0. BUSY clears when every scanner has handed its last vertex to
+its lane, so up to four vertices per lane may still wait for ``ef_vtx_ready``. LEVEL_DONE is set when
+BUSY is clear, every lane is idle (no open list, no allocated slot), every local and remote lookup has
+returned, the fetcher has taken every cancel at ``ef_cancel``, and the writeback queue is empty. A
+response on ``noc_rsp_i`` keeps LEVEL_DONE clear until it reaches its lane (three cycles without
+contention), even one that is dropped. The engine keeps answering ``noc_req_i`` after LEVEL_DONE.
 
-Software starts the next level only when all 16 engines report LEVEL_DONE, and stops when every
-engine's FOUND is zero.
+Software writes INIT only while LEVEL_DONE is set. It starts the next level only when all 16 engines
+report LEVEL_DONE, and stops when every engine's FOUND is zero.
 
 Scan time
 ~~~~~~~~~
@@ -362,21 +370,29 @@ reset       minimum length      what it does alone
                                 state and a level in progress are not affected.
 ==========  ==================  =====================================================================
 
-The lengths cover the request and acknowledge return through both synchronizers: the ``fclk`` side
-sees the ``clk`` reset after about three ``fclk`` cycles, drops its request one cycle later, and the
-``clk`` side sees that two to three ``clk`` cycles after, about 11 ns in all. An access in flight when
-``rst_n`` falls ends with ERROR. An access in flight when ``frst_n`` falls is cut short with either
-response. A write cut short by either reset takes effect once or not at all.
+The lengths cover the request and acknowledge return through both synchronizers. The ``fclk`` side
+sees the ``clk`` reset by the fourth rising ``fclk`` edge after ``rst_n`` falls, drops its request at the
+next edge, and the ``clk`` side sees that two to three ``clk`` cycles after, at most 12 ns in all.
+
+An access in flight when ``rst_n`` falls ends with ERROR unless it completes by the fifth rising
+``fclk`` edge after the fall, and a write that completes with OKAY has taken effect before the reset
+cleared its register. The ``fclk`` side also sees the end of the ``clk`` reset only through both
+synchronizers, so an access whose address phase is sampled up to the fourth rising ``fclk`` edge after
+``rst_n`` rises may still get ERROR. From the fifth edge on, accesses are served. An access in flight
+when ``frst_n`` falls is cut short with either response. A write cut short by either reset takes effect
+once or not at all.
 
 ``rst_n`` is a system reset of the BFS fabric. It is asserted together for all 16 engines, their edge
 fetchers, the NoC's lookup classes and the writeback receivers, and none leaves reset before all have
 been held for the minimum length. An engine reset alone in mid-traffic would lose lookups owed to other
 engines and would receive stale lists, so that case is outside this specification.
 
-During ``frst_n`` and the two ``fclk`` cycles of its synchronizer, the slave still captures the address
-phase of a transfer that selects it. With such a transfer pending, ``ahb_hreadyout`` stays low until
-the reset ends, and the transfer then ends with ERROR. With none pending, ``ahb_hreadyout`` is high, as
-AHB-Lite requires of a slave in reset. ``ahb_hreadyout`` is the one ready output that is not low in reset.
+While ``frst_n`` is low and at the first two rising ``fclk`` edges after it rises, the slave still
+captures the address phase of a transfer that selects it. With such a transfer pending,
+``ahb_hreadyout`` stays low until the reset ends, and the transfer then ends with ERROR. With none
+pending, ``ahb_hreadyout`` is high, as AHB-Lite requires of a slave in reset. After ``frst_n`` alone,
+a transfer whose address phase is sampled at the third rising ``fclk`` edge after the rise or later is
+served. ``ahb_hreadyout`` is the one ready output that is not low in reset.
 
 Partition ports
 ---------------
@@ -427,7 +443,7 @@ port                          dir    meaning
 ``lc_root[14:0]``             in     root offset
 ``lc_busy``                   out    INIT clear or a scanner in progress
 ``lc_idle``                   out    no open list, no slot, no update or pair pending
-``pc_test[1:0]``              out    one neighbor tested in the lane this cycle
+``pc_test[1:0]``              out    one beat put into a slot this cycle
 ``pc_lookup[1:0]``            out    one lookup opened in the lane this cycle
 ============================  =====  ==================================================================
 
