@@ -74,8 +74,8 @@
       "+test=ahb +seed=8 +verilator+rand+reset+2",
       "+test=resets +seed=9 +verilator+rand+reset+2",
       "+test=wide +seed=10 +verilator+rand+reset+2",
-      "+test=lists +seed=11",
-      "+test=remote +seed=12"
+      "+test=cancel_search +seed=13",
+      "+test=fabric_reset +seed=14"
     ]
   },
   "spec": "doc/interface.rst",

@@ -30,6 +30,10 @@ module bfs_engine_tb;
   localparam int BURST_HOLD = 60;          // cycles of held cancel ready after each hit of a burst
   localparam int RECENT_BEATS = 4;
   localparam int GRANT_WAIT = 9;           // nine requesters share a bank round-robin
+  localparam int CANCEL_GAP = 30;          // pause after the hit beat of the held cancel's list
+  localparam int REOPEN_LATENCY = 40;      // first beat of that vertex's list in the next search
+  localparam int HELD_POLLS = 8;
+  localparam int FABRIC_EDGES = 8;         // fclk edges after frst_n rises at which an access is sampled
   localparam logic [63:0] MAGIC = 64'h4345413000000001;
 
   localparam logic [11:0] CMD_ADDR = 12'h000;
@@ -279,7 +283,6 @@ module bfs_engine_tb;
     bit sparse;
     int explicit_count;
     logic [63:0] key;
-    logic [20:0] neighbor;
     case_name = name;
     for (int i = 0; i < CASE_WORDS; i++)
       case_mem[i] = '0;
@@ -357,9 +360,14 @@ module bfs_engine_tb;
         remote_latency[int'(key[14:0])] = int'(key[47:32]);
     end
 
-    // Hit positions and remote neighbors of each lane
+    index_case();
+  endtask
+
+  // Hit positions and remote neighbors of each lane
+  function automatic void index_case();
+    logic [20:0] neighbor;
     lane_neighbor.delete();
-    for (record = 0; record < record_count; record++) begin
+    for (int record = 0; record < record_count; record++) begin
       record_hit[record] = -1;
       for (int i = 0; i < record_length[record]; i++) begin
         neighbor = beat_id(record, i);
@@ -370,10 +378,48 @@ module bfs_engine_tb;
           lane_neighbor[(lane_of(vertex_of(record)) << 21) | int'(neighbor)] = 1;
       end
       if (record_level[record] != 0 && record_level[record] != ROOT_LEVEL && record_hit[record] < 0)
-        fail($sformatf("case %s: parent of %h is not in its list", name, vertex_of(record)));
+        fail($sformatf("case %s: parent of %h is not in its list", case_name, vertex_of(record)));
     end
     $display("case %s: engine %0d, limit %0d, root %h, %0d levels, %0d vertices, %0d neighbors, %0d remote words",
-             name, engine_id, vertex_limit, root_id, case_levels, record_count, neighbor_count, remote_count);
+             case_name, engine_id, vertex_limit, root_id, case_levels, record_count, neighbor_count, remote_count);
+  endfunction
+
+  // One unvisited vertex per partition, offset 0 on bank 0, each a child of the root. The list of lane
+  // 0's vertex has the root first and, after a pause, three beats of other words, and its hit leaves a
+  // cancel. The root lies above VERTEX_LIMIT, in word 10 of bank 0 of partition 0.
+  task automatic cancel_case();
+    int start;
+    case_name = "cancel";
+    engine_id = 9;
+    vertex_limit = 1;
+    active_limit = 1;
+    case_levels = 1;
+    root_id = {4'(engine_id), 2'd0, 8'd10, 1'b0, 6'd5};
+    case_root = root_id;
+    record_count = 4;
+    start = 0;
+    for (int record = 0; record < record_count; record++) begin
+      record_level[record] = 1;
+      record_parent[record] = root_id;
+      record_gap[record] = (record == 0) ? CANCEL_GAP : 0;
+      record_flags[record] = FLAG_NO_GAP;
+      record_start[record] = start;
+      record_length[record] = (record == 0) ? 4 : 1;
+      neighbor_id[start] = root_id;
+      for (int index = 1; index < record_length[record]; index++)
+        neighbor_id[start + index] = {4'(engine_id), 2'd0, 8'(19 + index), 1'b0, 6'd0};
+      start += record_length[record];
+      interesting[record] = record;
+    end
+    interesting_count = record_count;
+    neighbor_count = start;
+    remote_count = 0;
+    remote_mask.delete();
+    remote_latency.delete();
+    expect_scanned[1] = record_count;
+    expect_found[1] = record_count;
+    expect_tests[1] = record_count;
+    index_case();
   endtask
 
   // Our frontier word as a remote request of either parity reads it
@@ -508,6 +554,8 @@ module bfs_engine_tb;
   int remote_bank;                 // frontier bank of every request, or -1 for any
   bit grant_watch;                 // noc_req_i held off no longer than one round of the bank's arbiter
   int credit_limit;                // credits returned since reset at which the receiver stops, or -1
+  logic [LANES-1:0] cancel_block;  // ef_cancel_ready held low
+  int close_id;                    // ID of the beat that closes a cut list, or -1 for its next neighbor
 
   // EDGE FETCHER
   int ring_record [LANES][RING];
@@ -521,6 +569,7 @@ module bfs_engine_tb;
   bit list_cut [LANES];
   int list_wait [LANES];
   byte unsigned list_state [MAX_RECORDS];
+  bit list_skip [MAX_RECORDS];             // cut by a cancel before its first beat
   int time_hit [MAX_RECORDS];
   int time_open [MAX_RECORDS];             // first beat of the hit beat's slot, which a beat of the same word joins
   int time_last [MAX_RECORDS];
@@ -554,6 +603,7 @@ module bfs_engine_tb;
   logic [7:0] next_nbr_valid;
   logic [7:0] next_nbr_last;
   logic [167:0] next_nbr_id;
+  logic [7:0] next_nbr_closing;
   logic [7:0] next_cancel_ready;
 
   // Exclusive lists run with every other lane and the remote request port quiet
@@ -600,6 +650,7 @@ module bfs_engine_tb;
     next_nbr_valid = '0;
     next_nbr_last = '0;
     next_nbr_id = '0;
+    next_nbr_closing = '0;
     next_cancel_ready = '0;
   endfunction
 
@@ -610,6 +661,7 @@ module bfs_engine_tb;
     time_last[record] = -1;
     time_cancel[record] = -1;
     cancel_seen[record] = 0;
+    list_skip[record] = 0;
   endfunction
 
   int trace_vertex = -1;
@@ -663,6 +715,17 @@ module bfs_engine_tb;
       drop_watch[lane] = record;
   endfunction
 
+  // A wrong cancel still ends the open list of its vertex early, as the fetcher may do with any cancel
+  function automatic void skip_list(int lane, int record);
+    if (list_active[lane] && list_record[lane] == record) begin
+      list_cut[lane] = 1;
+      return;
+    end
+    for (int i = 0; i < ring_count[lane]; i++)
+      if (ring_record[lane][(ring_head[lane] + i) % RING] == record)
+        list_skip[record] = 1;
+  endfunction
+
   function automatic void take_cancel(int lane, logic [20:0] vertex);
     int record;
     record = record_of(vertex);
@@ -674,14 +737,17 @@ module bfs_engine_tb;
     end
     if (int'(record_level[record]) != level) begin
       fail($sformatf("lane %0d cancelled %h, which is not found on level %0d", lane, vertex, level));
+      skip_list(lane, record);
       return;
     end
     if (cancel_seen[record]) begin
       fail($sformatf("lane %0d cancelled %h twice", lane, vertex));
+      skip_list(lane, record);
       return;
     end
     if (list_state[record] == LIST_IDLE || time_hit[record] < 0) begin
       fail($sformatf("lane %0d cancelled %h before its hit beat was taken", lane, vertex));
+      skip_list(lane, record);
       return;
     end
     cancel_seen[record] = 1;
@@ -730,7 +796,7 @@ module bfs_engine_tb;
       run_start[lane] = cycle;
       run_word[lane] = next_nbr_id[21 * lane + 6 +: 15];
     end
-    if (int'(record_level[record]) == level && index == record_hit[record]) begin
+    if (int'(record_level[record]) == level && index == record_hit[record] && !next_nbr_closing[lane]) begin
       time_hit[record] = cycle;
       time_open[record] = run_start[lane];
       if ((record_flags[record] & FLAG_HOLD_BURST) != 0) begin
@@ -796,7 +862,7 @@ module bfs_engine_tb;
         list_active[lane] = 1;
         list_record[lane] = record;
         list_beat[lane] = 0;
-        list_cut[lane] = 0;
+        list_cut[lane] = list_skip[record];
         list_wait[lane] = 0;
         list_state[record] = LIST_OPEN;
       end
@@ -813,6 +879,9 @@ module bfs_engine_tb;
     next_nbr_valid[lane] = 1;
     next_nbr_id[21 * lane +: 21] = beat_id(record, list_beat[lane]);
     next_nbr_last[lane] = beat_last(record, list_beat[lane]) || list_cut[lane];
+    next_nbr_closing[lane] = list_cut[lane] && close_id >= 0;
+    if (next_nbr_closing[lane])
+      next_nbr_id[21 * lane +: 21] = 21'(close_id);
   endfunction
 
   // Exact cancel and round-trip checks of an exclusive list
@@ -916,7 +985,9 @@ module bfs_engine_tb;
         present_beat(lane);
 
         next_vtx_ready[lane] = !vertex_hold && chance(vtx_ready_percent);
-        if (cycle < burst_hold_until[lane])
+        if (cancel_block[lane])
+          next_cancel_ready[lane] = 0;
+        else if (cycle < burst_hold_until[lane])
           next_cancel_ready[lane] = 0;
         else if (cancel_hold_until[lane] != 0 && cycle >= cancel_hold_until[lane] - 34 && cycle < cancel_hold_until[lane])
           next_cancel_ready[lane] = 0;
@@ -979,6 +1050,8 @@ module bfs_engine_tb;
       fail($sformatf("noc_req_o tag %h has parity %0d on level %0d", tag, tag[7], level));
     if (int'(tag[3:0]) >= LOOKUPS)
       fail($sformatf("noc_req_o tag %h names slot %0d of %0d", tag, tag[3:0], LOOKUPS));
+    if (close_id >= 0 && int'(vertex) == close_id)
+      fail($sformatf("noc_req_o looks up %h for lane %0d, the ignored ID of a closing beat", vertex, lane));
     if (!lane_neighbor.exists((lane << 21) | int'(vertex)))
       fail($sformatf("noc_req_o looks up %h for lane %0d, which has no such neighbor", vertex, lane));
     if (tag_busy[tag])
@@ -1337,6 +1410,7 @@ module bfs_engine_tb;
   bit op_select [256];
   logic [31:0] op_wdata [256];
   int op_at [256];
+  int op_sampled [256];
   int op_head;
   int op_tail;
   bit result_done [256];
@@ -1393,6 +1467,8 @@ module bfs_engine_tb;
     error_first = resp_now && !ready_now;
 
     if (bus_ready) begin
+      if (address_valid)
+        op_sampled[address_id % 256] = fcycle;
       if (data_valid) begin
         result_done[data_id % 256] = 1;
         result_error[data_id % 256] = resp_now;
@@ -1441,6 +1517,7 @@ module bfs_engine_tb;
     op_select[id % 256] = select;
     op_wdata[id % 256] = data;
     op_at[id % 256] = at;
+    op_sampled[id % 256] = -1;
     result_done[id % 256] = 0;
     op_tail++;
   endtask
@@ -1829,6 +1906,8 @@ module bfs_engine_tb;
     remote_bank = -1;
     grant_watch = 0;
     credit_limit = -1;
+    cancel_block = '0;
+    close_id = -1;
     end_hold = 0;
     lookup_hold = 0;
     vertex_hold = 0;
@@ -2644,6 +2723,145 @@ module bfs_engine_tb;
     wait_remote_idle();
   endtask
 
+  // A cancel held at ef_cancel after its list has ended must hold LEVEL_DONE, so that it cannot reach
+  // the list of the same vertex in the next search. That list closes with a beat of another engine's ID.
+  task automatic test_cancel_search();
+    logic [31:0] status;
+    int start;
+    int cancel_base;
+    bit done_early;
+    quiet_knobs();
+    cancel_case();
+    cancel_block[0] = 1;
+    close_id = {4'((engine_id + 1) % 16), 2'd0, 15'd0};
+    fetch_latency_min = 1;
+    fetch_latency_max = 1;
+    start_resets();
+    program_engine();
+    engine_init();
+
+    // First search, whose hit on lane 0 leaves a cancel waiting
+    start_level(1);
+    start = cycle;
+    while (wb_total - wb_base != record_count || open_lists[0] != 0 || !ef_cancel_valid[0]) begin
+      @(posedge clk);
+      if (cycle - start > 2000) begin
+        fail("the first search did not end with its pairs written and a cancel waiting on lane 0");
+        finish_run();
+      end
+    end
+    done_early = 0;
+    for (int poll = 0; poll < HELD_POLLS && !done_early; poll++) begin
+      reg_read(STATUS_ADDR, status);
+      check_status(status);
+      if (status[1] && ef_cancel_valid[0]) begin
+        fail($sformatf("STATUS reads %h, LEVEL_DONE while the cancel of %h waits at ef_cancel", status, ef_cancel_id[20:0]));
+        done_early = 1;
+      end
+    end
+
+    // The fetcher takes the cancel and drops it, since its list has ended
+    cancel_base = cancels_dropped;
+    if (!done_early)
+      cancel_block[0] = 0;
+    finish_level(1, 0);
+    if (!done_early && cancels_dropped - cancel_base != 1)
+      fail($sformatf("%0d cancels of ended lists taken in the first search, expected 1", cancels_dropped - cancel_base));
+
+    // Second search, in which the list of the same vertex opens late. A cancel that still waits is
+    // taken once the vertex has been sent again.
+    engine_init();
+    fetch_latency_min = REOPEN_LATENCY;
+    fetch_latency_max = REOPEN_LATENCY;
+    cancel_base = cancels_cut;
+    start_level(1);
+    start = cycle;
+    while (scan_next[0] == 0) begin
+      @(posedge clk);
+      if (cycle - start > 2000) begin
+        fail("lane 0 did not send its vertex in the second search");
+        finish_run();
+      end
+    end
+    repeat (2) @(posedge clk);
+    cancel_block[0] = 0;
+    finish_level(1, 0);
+    if (cancels_cut - cancel_base != 1)
+      fail($sformatf("%0d lists cut by a cancel in the second search, expected the one of %h", cancels_cut - cancel_base,
+                     vertex_of(0)));
+    if (ef_cancel_valid !== '0)
+      fail($sformatf("ef_cancel_valid %b after the second search", ef_cancel_valid));
+  endtask
+
+  // One access whose address phase is sampled at the given fclk edge after frst_n rises
+  task automatic fabric_access(input logic [11:0] addr, input bit write, input logic [31:0] data, input int sample_edge,
+                               output bit error, output logic [31:0] rdata);
+    int id;
+    int rise;
+    @(posedge fclk);
+    #(fclk_skew);
+    frst_n = 0;
+    rise = fcycle + 12;
+    ahb_issue(addr, write, data, SIZE_WORD, TRANS_NONSEQ, 1, rise + sample_edge - 1, id);
+    repeat (12) @(posedge fclk);
+    #(fclk_skew);
+    frst_n = 1;
+    ahb_wait(id);
+    if (op_sampled[id % 256] != rise + sample_edge)
+      fail($sformatf("address phase sampled at fclk edge %0d after frst_n rose, meant for edge %0d",
+                     op_sampled[id % 256] - rise, sample_edge));
+    error = result_error[id % 256];
+    rdata = result_rdata[id % 256];
+  endtask
+
+  // Fabric reset alone at its minimum length, then one access sampled at each of the next fclk edges.
+  // Those of the synchronizer's two edges end with ERROR, and every later one is served.
+  task automatic test_fabric_reset();
+    bit error;
+    logic [31:0] data;
+    logic [31:0] limit;
+    quiet_knobs();
+    load_case("small");
+    start_resets();
+    program_engine();
+    engine_init();
+
+    // Engine idle after INIT
+    for (int sample_edge = 1; sample_edge <= FABRIC_EDGES; sample_edge++) begin
+      fabric_access(STATUS_ADDR, 0, 0, sample_edge, error, data);
+      if (sample_edge <= 2 && !error)
+        fail($sformatf("read of STATUS sampled at fclk edge %0d after frst_n rose got OKAY, expected ERROR", sample_edge));
+      if (sample_edge > 2 && error)
+        fail($sformatf("read of STATUS sampled at fclk edge %0d after frst_n rose got ERROR", sample_edge));
+      else if (sample_edge > 2 && data !== 32'h2)
+        fail($sformatf("read of STATUS sampled at fclk edge %0d after frst_n rose gave %h, expected 2", sample_edge, data));
+
+      limit = 32'(100 + sample_edge);
+      fabric_access(LIMIT_ADDR, 1, limit, sample_edge, error, data);
+      if (sample_edge <= 2 && !error)
+        fail($sformatf("write of VERTEX_LIMIT sampled at fclk edge %0d after frst_n rose got OKAY, expected ERROR", sample_edge));
+      if (sample_edge > 2 && error)
+        fail($sformatf("write of VERTEX_LIMIT sampled at fclk edge %0d after frst_n rose got ERROR", sample_edge));
+      else if (sample_edge > 2)
+        reg_expect(LIMIT_ADDR, limit, $sformatf("VERTEX_LIMIT written at fclk edge %0d after frst_n rose", sample_edge));
+    end
+    reg_write(LIMIT_ADDR, 32'(active_limit));
+    reg_expect(ENGINE_ADDR, 32'(engine_id), "ENGINE_ID after fabric resets");
+    reg_expect(ROOT_ADDR, 32'(root_id), "ROOT after fabric resets");
+
+    // Engine in mid-level
+    start_level(1);
+    for (int sample_edge = 3; sample_edge <= FABRIC_EDGES; sample_edge++) begin
+      fabric_access(STATUS_ADDR, 0, 0, sample_edge, error, data);
+      if (error)
+        fail($sformatf("read of STATUS sampled at fclk edge %0d after frst_n rose in a level got ERROR", sample_edge));
+      else
+        check_status(data);
+    end
+    finish_level(1, 0);
+    run_case_levels(2, case_levels);
+  endtask
+
   // MAIN
   string test_name;
   int seed;
@@ -2755,6 +2973,8 @@ module bfs_engine_tb;
       "wide": test_wide();
       "ahb": test_ahb();
       "resets": test_resets();
+      "cancel_search": test_cancel_search();
+      "fabric_reset": test_fabric_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (!reset_acted)
