@@ -92,7 +92,7 @@ mutant                                       what it changes at the ports       
 ``u_xbar_req.g_bank[7].u_arbiter``,          goes back to the lowest requester, so   a remote request every cycle,
 ``above_last[6]`` stuck at 0                 lanes 6 and 7 and ``noc_req_i`` wait    one bank at a time
                                              while lanes 0 to 5 keep asking
-``bfs_engine.sv:586``,                       LEVEL_DONE no longer waits for the      ``levels``, pairs of
+``bfs_engine.sv:590``,                       LEVEL_DONE no longer waits for the      ``levels``, pairs of
 ``u_level_ctrl.quiet`` stuck at 1            writeback queue or the spine's          levels_remote level 1 held
                                              lookups                                 without credits
 ``bfs_bank.sv:272``,                         a word-valid bit of row 8 of macro A    ``wide``, a third level, with
