@@ -75,11 +75,13 @@ clock      source                      func        shift
 =========  ==========================  ==========  ==========
 
 ``fclk`` is asynchronous to ``clk``. The modes are ``func`` (``scan_en`` and ``test_mode`` low) and
-``shift`` (both high). Every flop is a scan flop, and every register resets synchronously from a
-two-flop reset synchronizer in its own domain. Each domain keeps its own scan chains, so no lockup
-latch is needed. The only crossing is the register access path between ``fclk`` and ``clk``, a
-four-phase handshake with held data. Its bound is one ``clk`` period on the held data and the two
-synchronized control bits.
+``shift`` (both high). Every flop is a scan flop, and every control register resets synchronously
+from a two-flop reset synchronizer in its own domain. The crossing's held data has no reset, and
+neither has the synchronizer that carries the ``clk`` domain's out-of-reset level into ``fclk``, so
+that a fabric reset alone does not hide the running engine from the slave. Each domain keeps its own
+scan chains, so no lockup latch is needed. The only crossing is the register access path between
+``fclk`` and ``clk``, a four-phase handshake with held data. Its bound is one ``clk`` period on the
+held data and the three synchronized bits (request, acknowledge and the out-of-reset level).
 
 Timing is closed at SS, 0.63 V, 100 C, with 5% OCV on cells and nets, 10% on the SRAMs (whose view is
 typical only), 30 ps of setup and 8 ps of hold uncertainty. Hold is also closed at FF. SLVT cells are
