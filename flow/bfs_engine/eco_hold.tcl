@@ -56,12 +56,15 @@ foreach corner {slow fast} {
 # branch reaches about 49 ps later, and their short data paths came out about 5 ps faster on the routed
 # wires than on the global-route estimate. A swap to RVT keeps each cell's layout, so it needs no new
 # routing. On each path under the margin, the cell nearest the endpoint that is LVT or SLVT and keeps
-# 25 ps of setup at SS through it moves to RVT, and a swap that takes a setup path under 10 ps is undone.
-# Sign-off read the worst of these paths, from a NoC input, 2.7 ps under the flow's figure (r17: +5.3
-# against +8.0 ps at FF), so the swaps work to 11 ps. Buffers take only what stays under 8 ps, since
-# scan paths from a flop's QN straight to the next SI have no cell to swap (five of them at 11 ps).
+# 25 ps of setup at SS through it moves to RVT, or the capturing register where no such cell is on the
+# path, and a swap that takes a setup path under 10 ps is undone. A capturing register at RVT shortens
+# its own hold requirement, which is the one swap left on a path from an input port's RVT buffer or from
+# a flop's QN straight to the next SI (r18: +1.3 to +6.7 ps on a NoC input, +5.1 to +8.2 ps on a scan
+# path). Sign-off read the worst of these paths, from a NoC input, 2.7 ps under the flow's figure (r17:
+# +5.3 against +8.0 ps at FF). The swaps work to 11 ps, and buffers take only what stays under 5 ps, so
+# that sign-off keeps about 2 ps.
 set margin 11.0
-set buffer_margin 8.0
+set buffer_margin 5.0
 set setup_floor 25.0
 set setup_margin 10.0
 set db [ord::get_db]
@@ -83,6 +86,10 @@ for {set pass 0} {$pass < 4} {incr pass} {
       if {[get_property $pin direction] eq "output" && ![get_property $pin is_clock]} {
         lappend pins $pin
       }
+    }
+    set endpoint [get_property $path endpoint]
+    if {[string first / [get_full_name $endpoint]] >= 0} {
+      lappend pins {*}[get_pins -of_objects [get_cells -of_objects $endpoint] -filter "direction == output"]
     }
     lappend drivers $pins
   }
@@ -152,7 +159,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # HOLD BY BUFFER
-# An endpoint that the swaps leave under 8 ps gets one hold buffer in front of its D pin. Only the new
+# An endpoint that the swaps leave under 5 ps gets one hold buffer in front of its D pin. Only the new
 # buffers are legalized and only the nets that they cut lose their wires, but the router takes up the
 # whole top in its first pass and can leave violations anywhere, so the swaps above come first and a
 # route that leaves a violation fails the stage.
