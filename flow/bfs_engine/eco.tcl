@@ -22,8 +22,10 @@ report_worst_slack -min
 # Extracted wires read slower than the global-route estimate that the earlier repairs used. On every
 # path that ends under the margin, the cells of the data path move from RVT or LVT to SLVT. The three
 # thresholds share each cell's layout apart from the implant, so the routing stands. A cell moves only
-# where its hold slack keeps 15 ps at FF. The clock trees keep their cells.
-set margin 10.0
+# where its hold slack keeps 15 ps at FF. The clock trees keep their cells. Flat timing read a NoC input
+# path 12.8 ps under the top's own figure (r18: +10.4 ps at the top, -2.4 ps flat), because its port
+# budget counts from the clock arrival over both levels' registers, so the swaps work to 20 ps.
+set margin 20.0
 set hold_floor 15.0
 set swaps {}
 for {set pass 0} {$pass < 6} {incr pass} {
