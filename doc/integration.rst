@@ -9,11 +9,13 @@ both levels, passed every own check (``make checks``) and wrote the views (``mak
 repeated the partition's run r11 and the top's run r13, with the same databases, so the figures below,
 quoted from those runs, are the figures of r15 (records in ``runs/``).
 
-Release 1.1 adds spare cells and decap to both levels and corrects the clock-tree paths of the timing
-views. The flow at the head of the repository builds it, but it has no release run yet. r16 built both
-levels to routing, and r17 carried them through the later stages, the sign-off, the own checks and the
-views, with the figures in ``runs/r17_hold_stage.rst``. The sections on spare cells and decap and the
-view files that ``make views`` adds describe that flow, and every other figure here is release 1.0's.
+The head of the repository mends two faults of release 1.0's RTL at the top (a cancel that outlived
+its search, and ERROR after a fabric reset alone) and builds both levels on the 1.1 flow, which adds
+spare cells and decap and corrects the clock-tree paths of the timing views. Its run r18 gave SIGNOFF
+PASS at both levels and passed the own checks, and its views passed their checks except the top's
+spare inventory, with one spare flop resized (``runs/r18_cancel_reset.rst``). It has no release run
+yet. The sections on spare cells and decap and the view files that ``make views`` adds describe that
+flow, and every other figure here is release 1.0's.
 
 Outline and orientations
 ------------------------
@@ -364,7 +366,9 @@ bfs_engine    34        578     72.9         64 on ``clk`` in chains 16 to 19, 4
                                              in chain 20 (clusters 0 and 1)
 ============  ========  ======  ===========  ==========================================
 
-The counts are those of r16, whose partition and top placement ran on the 1.1 flow. Every copy of the
+The counts are those of r16 and r18, whose partition and top placement ran on the 1.1 flow. In r18
+one spare flop of the top, ``eco_spare_c33_flop1``, is an SDFHx3, since a repair during placement
+resized it, and the inventory fails on it. Every copy of the
 partition holds its own 30 clusters, so the engine has 154 clusters and 2,618 spare
 cells in all. The clusters and their spacing are derived in :doc:`plan`. ``make views`` writes each
 level's inventory (``bfs_part_spares.txt``, ``bfs_engine_spares.txt``) from the routed database: every
@@ -377,10 +381,11 @@ cluster's tie cells, a connected output other than a flop's QN, a flop whose SE 
 routed pictures in ``runs/`` mark the spares and the decap.
 
 Decap fills the free rows of both levels from global routing on, and plain fill the rest: 30,083
-decap cells (6,703.1 um2) in the partition of r16 and 49,542 (11,620.0 um2) at the top before its
-detailed route. A later change that adds a cell takes the decap at its site first, as the top's hold
-buffer step would, which takes out the decap within two buffer widths and one row of each buffer. On
-r16's top the hold stage needed no buffer, since threshold swaps met its margin (r17). The kit's
+decap cells (6,703.1 um2) in the partition and 49,203 (11,594.1 um2) at the top before its detailed
+route (r18). A later change that adds a cell takes the decap at its site first, as the top's hold
+buffer step would, which takes out the decap within two buffer widths and one row of each buffer. The
+hold stages of r17 and r18 needed no buffer, since threshold swaps met their margin, and the buffer
+step has not completed on any top. The kit's
 Liberty and LEF give no capacitance for the decap cells, so decap is given by count and area only.
 
 Port budgets

@@ -56,16 +56,20 @@ r17    both        r16's databases; hold    sign-off   +13.8   0       +5.3 at  
                    by threshold swaps, no   (not                       FF top,                        35,746 own     295.488 x 309.960,
                    hold buffers; top route  recorded)                  +8.6 at                        (578 spares)   53.4% utilization
                    on jemalloc                                         FF part
+r18    both        cancel and fabric reset  sign-off   +20.1   0       +5.0 at  0             0       27,916 part,   122.688 x 149.040 and
+                   mends; hold swaps reach  (spare                     FF top,                        35,748 own     295.488 x 309.960,
+                   the capturing register;  inventory                  +8.6 at                        (578 spares)   53.4% utilization
+                   setup swaps to 20 ps     fails)                     FF part
 =====  ==========  =======================  =========  ======  ======  =======  ============  ======  =============  ==========================
 
 Placed cells leave out taps and fill. The records are in :doc:`r01_r03_partition`,
 :doc:`r04_r05_engine`, :doc:`r06_partition_route`, :doc:`r07_partition_signoff`,
 :doc:`r08_partition_signoff_pass`, :doc:`r09_engine_route`, :doc:`r10_engine_signoff`,
 :doc:`r11_partition_freeze`, :doc:`r12_engine_freeze`, :doc:`r13_engine_closure`, :doc:`r14_closing_run`,
-:doc:`r15_release_run`, :doc:`r16_eco_readiness` and :doc:`r17_hold_stage`. The DRC column of r06 counts the router's own markers, and the later ones
+:doc:`r15_release_run`, :doc:`r16_eco_readiness`, :doc:`r17_hold_stage` and :doc:`r18_cancel_reset`. The DRC column of r06 counts the router's own markers, and the later ones
 the sign-off deck's. From r06 on, the hold column and the top's overflow and DRC columns are measured;
 the note at the head of this table holds for r01 to r05. The partition of r11 passed its sign-off again
 with r13, under the locked outline goal. r14 and r15 rebuilt both levels from a clean checkout and
 repeated r11 and r13 stage by stage. r16 ran the 1.1 flow, whose placed cells include the spares and
 leave out decap, and its partition's slack is from sign-off's slack group alone. r17 carried r16's
-databases through the later stages, and its WNS column is the top's.
+databases through the later stages, and its WNS column is the top's, as is r18's.
