@@ -152,7 +152,9 @@ them into the chains and then runs ``repair_design`` before it fixes them, and t
 flop whose QN drives the next scan input. Marking every spare don't-touch when it is created was tried
 on a copy of this build and stopped placement at both levels (``ODB-0369 Attempt to connect iterm of
 dont_touch instance eco_spare_c0_tie0``), because the tie and scan connections are made after that.
-The miss stands in ``signoff/pending``.
+Marking them just before that first repair stopped the top's placement with ``RSZ-3006 Failed to
+insert buffer before loads for net scan_en``, since the spares' scan-enable pins are among its loads.
+Neither trial is in the flow. The miss stands in ``signoff/pending``.
 
 Base-layer fingerprints of this build:
 

@@ -46,7 +46,8 @@ Open, and listed in the documents:
 
 - The top's spare inventory fails on one resized spare flop (above). Marking the spares don't-touch
   when they are created stopped placement (ODB-0369, since the tie and scan connections come later),
-  so the mark has to follow the stitch and hold through every later repair. That is not done.
+  and marking them before the first repair stopped it too (RSZ-3006, the scan enable could not be
+  buffered in front of them). A fix has to keep their scan-enable and clock loads repairable.
 - The top's hold buffer fallback is unproven. In r18 it failed in detailed placement (DPL-0036), and
   in r17 its route left clock spacing markers. Threshold swaps, now reaching the capturing register,
   met the stage's margin instead. The gated and free-running branches of the top's tree stand about
