@@ -52,8 +52,8 @@ Open, and listed in the documents:
   in r17 its route left clock spacing markers. Threshold swaps, now reaching the capturing register,
   met the stage's margin instead. The gated and free-running branches of the top's tree stand about
   49 ps apart at the writeback and NoC registers, which is why routing takes hold away there.
-- The top's hold at FF is +5.0 ps at sign-off and flat hold at FF +8.2 ps, on a NoC input whose
-  capturing register is the last cell a swap can reach. Release 1.0 read +6.1 ps for both.
+- The top's hold at FF is +5.0 ps at sign-off, under release 1.0's +6.1 ps, on a NoC input whose
+  capturing register is the last cell a swap can reach. Flat hold at FF is +8.2 ps.
 - The top's worst signal slew at SS is 319.5 ps against the 320 ps limit.
 - The bench checks the slot field of `noc_req_o` tags against 12 where the design has 8 slots, so a
   tag naming slots 8 to 11 would pass.
