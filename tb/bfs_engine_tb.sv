@@ -2372,6 +2372,10 @@ module bfs_engine_tb;
       reg_read_error(12'(data), SIZE_WORD, "unmapped");
     end
     reg_read_error(12'hFFC, SIZE_WORD, "unmapped");
+    for (int bit_index = 6; bit_index < 12; bit_index++) begin
+      reg_write_error(ENGINE_ADDR | (12'd1 << bit_index), 32'(engine_id) ^ 32'hF, SIZE_WORD, "unmapped");
+      reg_read_error(ENGINE_ADDR | (12'd1 << bit_index), SIZE_WORD, "unmapped");
+    end
     reg_write_error(STATUS_ADDR, 32'h3, SIZE_WORD, "read-only");
     reg_write_error(LEVEL_ADDR, 32'h7, SIZE_WORD, "read-only");
     reg_write_error(FOUND_ADDR, 32'h7, SIZE_WORD, "read-only");
